@@ -1,0 +1,62 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+VERILATOR ?= verilator
+BENCH_THREADS ?= 4
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+
+.PHONY: all test model-test cases cases-check bench lint signoff-ci early signoff clean
+
+all: test
+
+# TESTS
+test: model-test cases-check bench
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -q tests/cases build/cases
+
+# BENCH
+build/bench/Vdmr_tb: tb/dmr_tb.sv $(RTL) $(MODELS)
+	mkdir -p build/bench
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module dmr_tb -Mdir build/bench/obj -o ../Vdmr_tb \
+	  tb/dmr_tb.sv $(MODELS) $(RTL) > build/bench/build.log 2>&1 || (tail -40 build/bench/build.log; exit 1)
+
+bench: build/bench/Vdmr_tb
+	@passed=0; failed=0; \
+	for test in $(TESTS); do \
+	  if timeout 120 build/bench/Vdmr_tb +test=$$test > build/bench/$$test.log 2>&1 && \
+	     [ "$$(tail -n 1 build/bench/$$test.log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "bench $$test: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench $$test: FAIL"; tail -5 build/bench/$$test.log; \
+	  fi; \
+	  grep '^FIGURE' build/bench/$$test.log || true; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+lint:
+	$(VERILATOR) --lint-only -Wall --top-module dmr $(MODELS) $(RTL)
+
+# SIGN-OFF
+signoff-ci:
+	signoff run signoff/dmr.toml --only lock,design,bench
+
+-include flow.mk
+
+clean:
+	rm -rf build/bench build/cases

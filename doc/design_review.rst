@@ -1,0 +1,219 @@
+=============
+Design review
+=============
+
+The first architecture was reviewed against the requirements before design work began, by
+working concrete cases through it. Rows R1 to R13 are the faults of that review. Rows S1 to S5
+come from a second review of the same architecture, and rows T1 to T7 from checking the rules of
+the specification against one another. Each row gives the failing case, the fix now in the specification and the bench run
+that covers it. The runs and their results are recorded in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering run
+   * - R1
+     - Picture at POC 1 between anchors at 0 and 4, so dist0 = 1 and dist1 = 3. Delta +2 needs a
+       list-1 change of -6 quarter pels, and the first clip to 4 gave -4. 16 of the 25
+       candidates differed from the requirement.
+     - high
+     - List-1 copies are exact up to 16 quarter pels (ratios up to 8), with a 23 x 23 patch in
+       lane 1. Larger ratios saturate with a flag, a stated limit of the unit.
+     - codecs (ratios 1/3, 1, 2, 3, 7, 8, 9, both codecs)
+   * - R2
+     - Job B, sent 2 cycles after job A, was started at cycle 400, so its direct cost came
+       about 460 cycles after its command against 64. A block behind a distance packet waited
+       128 cycles for divisions.
+     - high
+     - Both latencies count from the job's last command word. Jobs come at least 400 cycles
+       apart, and an early job waits with the late flag. Ratio divisions run when the TABLE
+       packet is executed.
+     - workload (direct_cycles, result_cycles), early
+   * - R3
+     - A distance or codec packet right behind the last block of a picture changed the ratio
+       and codec while that block had 24 candidates left, so its result matched neither
+       configuration.
+     - high
+     - Shadow and active configuration, a SWAP packet in command order, and a snapshot taken at
+       job start.
+     - config
+   * - R4
+     - Windows rewritten whole at every macroblock need 4 x 132.5 words per 400 cycles, 133% of
+       the fill bus of a row of four.
+     - high
+     - Windows are stored modulo 64 in picture coordinates, so a row needs 69% of the bus at
+       full cadence.
+     - workload (three other IDs at their full share, block_cycles)
+   * - R5
+     - With ``result_ready`` low for 2,000 cycles, ten or more result words had nowhere to go,
+       and the queue depth was not stated.
+     - high
+     - A 6-word result queue, a job starts only with room for its three words, and credits
+       ride in every typed word.
+     - stall
+   * - R6
+     - Resetting the second instance of a row dropped every word for the third and fourth, and
+       their credits leaked until they stalled. A reset ID of 0 made it take the first
+       instance's traffic.
+     - high
+     - Pass-through registers without reset, an unassigned ID after reset, and a full credit
+       grant after reset, with the sender's counts cleared.
+     - reset, passthrough
+   * - R7
+     - One lost or unknown command word misframed every later packet at this instance and at
+       every instance east of it.
+     - high
+     - Bit 31 marks each header, unknown and incomplete packets are discarded up to the next
+       header, and ENUMERATE is matched on headers only.
+     - framing
+   * - R8
+     - At full cadence the previous block reads its source slot about 40 cycles into the next
+       block, and the first architecture let the sender overwrite the slot from the next block's start.
+     - medium
+     - A target is held until the best word of the last job naming it, and fill words to it
+       wait in the fill FIFO. S3 extends the hold to jobs that have not started.
+     - hold
+   * - R9
+     - With td = 0 the division was undefined and the scale factor clipped to 1,023, while
+       H.264 takes mvL0 = mvCol and mvL1 = 0 for a long-term reference or a zero POC
+       difference.
+     - medium
+     - A no-scaling flag per table entry, and td = 0, bypass the division. tb = 0 gives zero
+       list-1 copies.
+     - codecs (td = 0, td = 1, tb = 0, long-term, both codecs)
+   * - R10
+     - At L = 8 the streamed first candidate holds the filters for 208 cycles a block against
+       200.
+     - medium
+     - L = 4 is built and elaboration rejects any other value. L = 8 would need alternating
+       vertical filters and two SATD accumulators.
+     - workload (block_cycles)
+   * - R11
+     - Vectors that point past the window had no defined outcome.
+     - medium
+     - First fixed by clipping to the window with a flag, then replaced by the fix of S4.
+     - window
+   * - R12
+     - The kit's SRAM model ORs each write into the old word and starts at X, so the second
+       fill of a buffer reads wrong in simulation.
+     - medium
+     - The project's own plain-write models of both macros, named as the models for sign-off.
+     - refill
+   * - R13
+     - The largest cost is 32,640, so the first 13-bit cost field in an 18-bit compare
+       wrapped.
+     - low
+     - A 15-bit cost and a 5-bit index, compared as a 20-bit pair.
+     - maxcost
+   * - S1
+     - Four jobs use list-0 buffer 0, at cycles 0, 400, 800 and 1,200. At cycle 100 a word of
+       the next window for buffer 0 arrives, then the second job's source words for free
+       slot 1. Buffer 0 stays held until about cycle 1,645, the source words wait behind the
+       held word, and the second job scores old pixels with no flag. A fixed fill-to-command
+       time cannot exist, because a low ``result_ready`` extends a hold without limit.
+     - high
+     - A job starts only when every fill word that arrived before its last command word has
+       been written, and otherwise waits with the late flag. The sender is told that filling a
+       held target delays later jobs.
+     - hold
+   * - S2
+     - H.264 with dist0 = 1 and dist1 = 7, jobs 400 cycles apart. The last candidate (+2,+2)
+       moves list 1 to fraction (3,2), which needs the vertical half-pel of integer columns
+       from the patch. The next block's (0,0) rows arrive during that candidate, so output row
+       3 reads patch rows 4 to 9 while rows 4 to 6 already hold the next block.
+     - high
+     - Each filter bank entry keeps the integer sample beside the filtered one (4,992 more
+       flops), so the vertical filters never read the patch. Lanes and outline are sized for
+       it.
+     - codecs (H.264, ratio 7, jobs 400 cycles apart), workload
+   * - S3
+     - Block 3 alone uses list-0 buffer 1. With ``result_ready`` low and the queue reserved for
+       blocks 1 and 2, block 3 arrives but cannot start, so the buffer counts as free. The
+       sender's next window for buffer 1 is written at once, and block 3 later interpolates
+       from it with only the late flag set.
+     - high
+     - A job holds its four targets from its last command word until its best word, against
+       fill words that arrive after that command.
+     - hold, stall
+   * - S4
+     - A block at x = 32 in a window covering x = 0 to 63 has a list-0 vector of +30 pixels.
+       The first architecture clipped it to about +20 pixels and reported that cost as the direct
+       cost, although a decoder derives +30. The flags did not show it, and a model written
+       from that architecture clipped the same way.
+     - high
+     - The standard's vectors are kept. When a patch leaves its window, the window0 or
+       window1 flag marks the block invalid, and the block is still computed with modulo-64
+       reads in the unit and the model.
+     - window
+   * - S5
+     - The shadow list-1 distance is 2. Table entry 0 is written with tb = 2 (ratio 1), then
+       the distance is changed to 1 and swapped. The ratio stayed 1 instead of 1/2, so delta
+       +2 moved list 1 by -2 quarter pels instead of -1, with no flag.
+     - high
+     - A table entry keeps only q = floor(16384/abs(tb)). The product abs(dist1) x q is formed
+       from the job's snapshot, so a DISTANCE write needs no recomputation and the write order
+       does not matter.
+     - config (both write orders)
+   * - T1
+     - ``rst`` is first sampled high at edge a. A direct word offered just before carries 3
+       fill credits and transfers at edge a+1, because of the reset lag. A sender that cleared
+       its count at edge a adds those 3 to the 8 of the grant after reset, and 11 fill words
+       behind a held target overflow the 8-entry FIFO.
+     - medium
+     - The sender clears its counts when it asserts ``rst`` and ignores credit fields until
+       it releases it. Stated in the interface specification.
+     - reset
+   * - T2
+     - A job starts at cycle s and its refIdxCol returns from the collocated SRAM two cycles
+       later. A SWAP right behind it, with no division pending, takes effect at s+1, so the
+       job reads the table entry of the next picture and reports wrong vectors with no flag.
+     - high
+     - A SWAP waits until the job ahead of it has read its table entry.
+     - config (SWAP at every offset after a job)
+   * - T3
+     - A TABLE packet right behind a job starts an 8-cycle ratio division on the one divider
+       just before the job needs it. The job's front end slips by up to 7 cycles, so its direct
+       word misses the fixed offset although the job started on time and is not flagged.
+     - high
+     - Ratio divisions have their own divider in the command decoder. The sender rule for the
+       time between TABLE packets and their SWAP (10n + 16 cycles) is still to be confirmed on
+       the RTL, so this row stays open until the config run passes.
+     - config
+   * - T4
+     - In the sustained workload, own source words arrive in the last few cycles before a
+       job's last command word. They are still in the fill FIFO at the job's earliest start,
+       so the job starts late, and with jobs 400 cycles apart every later job is late too. No
+       sender rule avoided it.
+     - medium
+     - The sender sends no own fill word in the 16 cycles before a job's last command word.
+       The margin is still to be confirmed on the RTL, so this row stays open until the early
+       and workload runs show on-time jobs.
+     - workload, early
+   * - T5
+     - A CODEC header for this instance followed by a stray payload word costs the sender two
+       credits. If the unit took only the header, one credit would be lost for good, and
+       after eight such packets the sender could never reach the instance again.
+     - medium
+     - Every word from an own header up to the next header takes an entry and a credit, and
+       discarded words return their credits.
+     - framing
+   * - T6
+     - The rewrite of ENUMERATE happens before the pass-through register, and the instance
+       reads that register. Taking the field from it gives the first instance ID 1 for an
+       enumerate with ID 0, so the traffic for ID 0 reaches no instance.
+     - medium
+     - The instance takes the field as it arrived at its west pins, before the increment.
+     - passthrough, reset
+   * - T7
+     - ``result_ready`` is low until the edge before a direct word is due, while the previous
+       block's best and vector words are queued. They leave first and the direct word comes 2
+       cycles late, although the job is on time.
+     - low
+     - The fixed offset holds when ``result_ready`` is high at every edge from the command to
+       the direct word. A delay caused by ``result_ready`` is not flagged.
+     - stall

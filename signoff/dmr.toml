@@ -1,0 +1,33 @@
+include = "signoff/dmr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/dmr/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dmr/base/6_final.odb"
+gds = "build/flow/results/asap7/dmr/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dmr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmr_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
