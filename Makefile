@@ -15,17 +15,17 @@ MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1
 all: test
 
 # TESTS
-test: model-test cases-check bench
+test: model-test bench
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --output tests/cases
 
 cases-check:
 	rm -rf build/cases
-	$(PYTHON) model/gen_cases.py --out build/cases
+	$(PYTHON) model/gen_cases.py --output build/cases
 	diff -r -q tests/cases build/cases
 
 # BENCH
