@@ -31,7 +31,7 @@ cases-check:
 # BENCH
 build/bench/Vdmr_tb: tb/dmr_tb.sv $(RTL) $(MODELS)
 	mkdir -p build/bench
-	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module dmr_tb -Mdir build/bench/obj -o ../Vdmr_tb \
 	  tb/dmr_tb.sv $(MODELS) $(RTL) > build/bench/build.log 2>&1 || (tail -40 build/bench/build.log; exit 1)
 
@@ -39,7 +39,7 @@ bench: build/bench/Vdmr_tb
 	@passed=0; failed=0; \
 	for test in $(TESTS); do \
 	  if timeout 120 build/bench/Vdmr_tb +test=$$test > build/bench/$$test.log 2>&1 && \
-	     [ "$$(tail -n 1 build/bench/$$test.log)" = "BENCH PASS" ]; then \
+	     [ "$$(grep -v "^- " build/bench/$$test.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "bench $$test: pass"; \
 	  else \
 	    failed=$$((failed + 1)); echo "bench $$test: FAIL"; tail -5 build/bench/$$test.log; \
