@@ -57,6 +57,7 @@ signoff-ci:
 	signoff run signoff/dmr.toml --only lock,design,bench
 
 -include flow.mk
+include checks.mk
 
 clean:
 	rm -rf build/bench build/cases

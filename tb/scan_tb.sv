@@ -1,0 +1,112 @@
+`timescale 1ns / 1ps
+
+module scan_tb;
+
+  localparam int CHAINS = 8;
+  localparam int PATTERN = 256;
+  localparam int LONGEST = 8192;
+
+  logic         clk = 1'b0;
+  logic         scan_enable = 1'b1;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         result_valid;
+  logic [63:0]  result_data;
+  logic         east_fill_valid;
+  logic [2:0]   east_fill_instance;
+  logic [2:0]   east_fill_target;
+  logic [7:0]   east_fill_address;
+  logic [127:0] east_fill_data;
+  logic         east_command_valid;
+  logic [31:0]  east_command_data;
+
+  dmr dut (
+    .clk                (clk),
+    .rst                (1'b0),
+    .west_fill_valid    (1'b0),
+    .west_fill_instance (3'd0),
+    .west_fill_target   (3'd0),
+    .west_fill_address  (8'd0),
+    .west_fill_data     (128'd0),
+    .west_command_valid (1'b0),
+    .west_command_data  (32'd0),
+    .east_fill_valid    (east_fill_valid),
+    .east_fill_instance (east_fill_instance),
+    .east_fill_target   (east_fill_target),
+    .east_fill_address  (east_fill_address),
+    .east_fill_data     (east_fill_data),
+    .east_command_valid (east_command_valid),
+    .east_command_data  (east_command_data),
+    .result_valid       (result_valid),
+    .result_ready       (1'b1),
+    .result_data        (result_data),
+    .scan_enable        (scan_enable),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // 4 ns shift clock
+  always #2 clk = ~clk;
+
+  int length [CHAINS];
+  int parity [CHAINS];
+  bit sent [CHAINS][LONGEST + PATTERN];
+  int matched [CHAINS];
+  int failed [CHAINS];
+  int given_length;
+  int given_parity;
+  int cycles;
+  int bad;
+
+  initial begin
+    cycles = 0;
+    for (int i = 0; i < CHAINS; i++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", i), given_length) ||
+          !$value$plusargs($sformatf("parity%0d=%%d", i), given_parity)) begin
+        $display("chain %0d: no length or parity given", i);
+        $finish;
+      end
+      length[i] = given_length;
+      parity[i] = given_parity;
+      if (length[i] > LONGEST) begin
+        $display("chain %0d: length %0d is over %0d", i, length[i], LONGEST);
+        $finish;
+      end
+      cycles = cycles > length[i] + PATTERN ? cycles : length[i] + PATTERN;
+    end
+
+    // SHIFT
+    // Inputs change on the falling edge. The bit sampled at rising edge k reaches
+    // scan_out after edge k + length - 1, so it is read at the next falling edge.
+    for (int k = 0; k < cycles; k++) begin
+      for (int i = 0; i < CHAINS; i++) begin
+        sent[i][k] = $urandom & 1;
+        scan_in[i] = sent[i][k];
+      end
+      @(posedge clk);
+      @(negedge clk);
+      for (int i = 0; i < CHAINS; i++) begin
+        int first;
+        first = k - length[i] + 1;
+        // A chain that the trace found broken has length 0 and is not shifted.
+        if (length[i] > 0 && first >= 0 && matched[i] + failed[i] < PATTERN) begin
+          if (scan_out[i] === (sent[i][first] ^ parity[i][0]))
+            matched[i]++;
+          else
+            failed[i]++;
+        end
+      end
+    end
+
+    // VERDICT
+    bad = 0;
+    for (int i = 0; i < CHAINS; i++) begin
+      $display("CHECK scan_chain%0d_bits_delivered %0d", i, matched[i]);
+      if (failed[i] != 0 || matched[i] != PATTERN)
+        bad++;
+    end
+    $display("scan shift: %s", bad ? "FAIL" : "PASS");
+    $finish;
+  end
+
+endmodule
