@@ -442,7 +442,10 @@ Scaling in both codecs. The list-1 delta ratio dist1 / tb takes 1/3, 1, 2, 3, 7,
 (9 saturates and sets the flag), plus 5/2 and negative distances. Table entries with td = 0,
 td = 1, tb = 0 and the no-scaling flag (long-term reference) give the copy and the edge
 cases of the scale factor. Each picture is a codec, distance and table update followed by a
-swap, at least 300 cycles ahead of its first job. Jobs are 400 cycles apart.
+swap, at least 300 cycles ahead of its first job. Jobs are 400 cycles apart. Last, both
+references are filled with rows that alternate between two values, so that every vertical
+half-sample sum lies exactly half way between two outputs, and four blocks with both vectors
+at a vertical half-sample position check the rounding at that tie in both codecs.
 """)
     rng = s.rng
     pixels = [picture(21), picture(22), picture(23), picture(24)]
@@ -482,6 +485,30 @@ swap, at least 300 cycles ahead of its first job. Jobs are 400 cycles apart.
             if result.ref_index != entry:
                 raise ModelError(f"codecs: block ({bx}, {by}) read entry {result.ref_index}")
             slot ^= 1
+            c += CADENCE
+
+    s.drain(gap=200)
+
+    # Rounding ties. With rows alternating between two values, every vertical half-sample
+    # sum lies exactly half way between two outputs, for any horizontal fraction.
+    def stripes(base):
+        return lambda x, y: base + (y & 1)
+
+    s.fill_window(0, stripes(100), (0, 0))
+    s.fill_window(2, stripes(61), (0, 0))
+    s.fill_colloc(1, 3, (6, 4, 0), (-6, -4, 0))
+    for tie_slot in range(2):
+        s.fill_slot(tie_slot, random_source(rng))
+    s.configure(H264, 1, {0: (1, 2, 0)})
+    c = s.cycle + 400
+    for codec in (H264, AVS2):
+        if codec == AVS2:
+            s.command(codec_word(s.identity, AVS2), gap=s.gap_to(c - 300))
+            s.command(swap_word(s.identity), gap=2)
+        for by in (2, 3):
+            result = s.job_at(c, Job(block_x=3, block_y=by, colloc_buffer=1, slot=by & 1))
+            if (result.mv0[1] & 3, result.mv1[1] & 3) != (2, 2):
+                raise ModelError("codecs: the tie blocks need both vectors at a vertical half sample")
             c += CADENCE
 
     s.drain(gap=200)
@@ -535,7 +562,9 @@ offset from 1 to 470 cycles after the job's last word. The active configuration 
 changes many times while the block runs, and the next job must take the state after the
 last swap ahead of it. Two further pictures change table entry 0 from tb = 4 to tb = 2 and
 the list-1 distance from 2 to 1, once with the table packet first and once with the
-distance packet first, before their swap. Both must give the ratio 1/2.
+distance packet first, before their swap. Both must give the ratio 1/2. Last, eight jobs
+each follow a table packet and a swap without a gap, so that the job waits behind the swap
+for the ratio division. Its late flag must agree with the time of its direct word.
 """)
     rng = s.rng
     pixels = [picture(41), picture(42), picture(43), picture(44)]
@@ -594,6 +623,17 @@ distance packet first, before their swap. Both must give the ratio 1/2.
             last = c
             s.command(codec_word(s.identity, H264), gap=20)
         s.drain(gap=100)
+
+    # Job right behind a swap that waits for a ratio division. The job waits in the command
+    # FIFO, and its late flag must agree with the time of its direct word. A trial is five
+    # own words, so over eight trials the job's last word takes every FIFO entry.
+    c = s.cycle + 100
+    for trial in range(8):
+        s.command(table_word(s.identity, 1, 1 + trial % 3, 3), gap=s.gap_to(c - 4))
+        s.command(swap_word(s.identity))
+        s.job_at(c, Job(block_x=2 + trial % 4, block_y=2 + trial // 4, slot=trial & 1))
+        c += CADENCE + 10
+    s.drain(gap=100)
     s.finish()
     return s
 
@@ -671,9 +711,11 @@ it. A 4-cycle reset then cuts a block in mid-run while other IDs' words pass, ag
 enumerate packet in the first cycle after it. The next job runs on the reset
 configuration (H.264, dist1 = 0, every table entry zero, so the collocated vector is copied)
 and on window, source and collocated contents written before the reset, which a reset keeps.
-A longer reset with result_ready low, two minimum resets one cycle apart, and a reset one
-cycle after enumeration follow. Words that a reset cuts are dropped at the reset markers, and fill words
-that it may have cut are written again before any job reads them.
+A longer reset with result_ready low follows, and after it, before the enumerate, fill words
+and job packets for every ID, which the instance must not take. Two minimum resets one cycle
+apart and a reset one cycle after enumeration come last. Words that a reset cuts are dropped
+at the reset markers, and fill words that it may have cut are written again before any job
+reads them.
 """)
     rng = s.rng
     pixels = [picture(61), picture(62), picture(63), picture(64)]
@@ -725,6 +767,14 @@ that it may have cut are written again before any job reads them.
     s.job_at(c + 400, Job(block_x=4, block_y=4, slot=1))
     s.traffic_until(c + 700)
     s.reset(23)
+
+    # Before the enumerate the instance has no ID and takes nothing. Every ID, its former one
+    # included, gets a source word and a collocated entry that the next job would read.
+    for identity in range(8):
+        s.fill(identity, 5, identity & 3, rng.getrandbits(128))
+        s.fill(identity, 7, 2, colloc_entry(colloc_half(17, -9, 1), colloc_half(-5, 3, 0)))
+    s.words(job_words(0, Job(block_x=6, block_y=6)))
+    s.words(job_words(s.identity, Job(block_x=7, block_y=6)))
     s.other_fill()
     s.enumerate()
     s.configure(H264, 1, {0: (1, 2, 0), 1: (1, 1, 1)}, gap=0)
@@ -754,12 +804,13 @@ that it may have cut are written again before any job reads them.
 def case_framing():
     s = Stimulus("framing", 6, 707, """
 Command framing. Own packets with the unknown opcodes 6 and 7 (with payload words), a job
-cut short by a new own header, a job cut short by another ID's header, a job with an extra
-payload word, payload words that belong to another ID's packet, other IDs' packets of every
+cut short by a new own header, a job cut short by another ID's header, a job with five extra
+payload words, payload words that belong to another ID's packet, other IDs' packets of every
 opcode, a repeated enumerate with the same ID that cuts an own job, a lone job header right
 before a job, and a job whose three words are spread over 150 cycles with other IDs' fill
 words between them. Each valid job must run exactly once, and the cut jobs must produce
-nothing.
+nothing. The source words sent after the extra payload words must be written at once, so
+the next job is on time.
 """)
     rng = s.rng
     pixels = [picture(71), picture(72), picture(73), picture(74)]
@@ -807,16 +858,23 @@ nothing.
     s.command(cut[2])
     next_job(2)
 
-    # An extra payload word after a complete job, then orphan payload words
+    # Extra payload words after a complete job, then orphan payload words
     c = max(c + CADENCE, s.cycle + 30)
     s.job_at(c, valid[3])
-    s.command(0x0ABCDEF0)
+    for word in (0x0ABCDEF0, 0x00000000, 0x7FFFFFFF, 0x0ABCDEF0, 0x12345678):
+        s.command(word)
     s.command(header(5, other, 0x10203))
     s.command(0x1111111)
     s.command(0x2222222)
     s.command(0x3333333, gap=4)
     s.command(0x4444444)
-    next_job(4)
+
+    # New source for the next job, after the extra words. No job holds the slot, so the
+    # words are written at once and the job starts on time.
+    s.fill_slot(valid[4].slot, random_source(rng), gap=100)
+    c = max(c + CADENCE, s.cycle + 23)
+    if s.job_at(c, valid[4]).late is not False:
+        raise ModelError("framing: the job after the extra payload words must be on time")
 
     # Other IDs' packets of every opcode, mixed with own configuration
     for opcode in range(1, 8):

@@ -77,6 +77,15 @@ def test_filters_pass_flat_input():
                 assert predictor.block(3, 3, (fx, fy)) == [77] * 64
 
 
+def test_vertical_half_sample_ties_round_up():
+    # Rows alternating 100, 101: every vertical half-sample sum is 100.5 before rounding
+    memory = bytearray(100 + ((i >> 6) & 1) for i in range(4096))
+    for codec in (m.H264, m.AVS2):
+        predictor = m.Predictor(codec, memory)
+        for fx in range(4):
+            assert predictor.block(3, 3, (fx, 2)) == [101] * 64
+
+
 # SATD AND SELECT
 
 def test_satd_of_constant_difference():
@@ -128,6 +137,17 @@ def test_truncated_job_is_dropped():
     for word in words:
         instance.command(word)
     assert len(instance.results) == 1
+
+
+def test_no_fill_or_packet_before_enumeration():
+    instance = m.Instance()
+    for identity in range(8):
+        assert not instance.fill(identity, 4, 0, (1 << 128) - 1)
+        for word in m.job_words(identity, m.Job(block_x=1, block_y=1)):
+            instance.command(word)
+    assert instance.results == [] and instance.storage.slots[0] == bytearray(64)
+    instance.command(m.enumerate_word(3))
+    assert instance.fill(3, 4, 0, (1 << 128) - 1)
 
 
 # GENERATED CASES
