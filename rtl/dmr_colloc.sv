@@ -20,12 +20,14 @@ module dmr_colloc (
   output logic              job_saturation
 );
 
-  // Steps count the cycles after the start edge. The lookup is loaded at the end of step 0,
-  // the quotient is ready in step 9 and the job descriptor is loaded at the end of step 14.
-  localparam logic [3:0] STEP_DELTA_PRODUCT = 4'd2;
-  localparam logic [3:0] STEP_DELTAS = 4'd3;
-  localparam logic [3:0] STEP_OUTPUT = 4'd14;
-  localparam logic [3:0] STEP_IDLE = 4'd15;
+  // Steps count the cycles after the start edge, and step 0 is idle. The lookup is loaded
+  // at the end of the start cycle, the divider delivers one quotient digit a cycle in steps 2
+  // to 9, and the job descriptor is loaded at the end of step 15.
+  localparam logic [3:0] STEP_IDLE = 4'd0;
+  localparam logic [3:0] STEP_DELTAS = 4'd10;
+  localparam logic [3:0] STEP_FIRST_DIGIT = 4'd2;
+  localparam logic [3:0] STEP_LAST_DIGIT = 4'd9;
+  localparam logic [3:0] STEP_OUTPUT = 4'd15;
 
   logic [3:0] step;
 
@@ -49,7 +51,7 @@ module dmr_colloc (
 
   logic signed [13:0] col_x;
   logic signed [13:0] col_y;
-  logic [14:0]        ratio;       // 16384 / |tb| of the entry
+  logic [15:0]        ratio_digits;  // 16384 / |tb| of the entry, shifted out two bits a cycle
   logic               direct;
   logic               tb_negative;
   logic [7:0]         tb_magnitude;
@@ -60,7 +62,6 @@ module dmr_colloc (
     if (front_start) begin
       col_x <= colloc_half[13:0];
       col_y <= colloc_half[27:14];
-      ratio <= lookup_entry[33:19];
       direct <= lookup_entry[18];
       tb_negative <= lookup_entry[17];
       tb_magnitude <= lookup_entry[16:9];
@@ -84,7 +85,7 @@ module dmr_colloc (
   // DIVISION
   // H.264 rounds the quotient to nearest, AVS2 truncates it.
   logic [15:0] dividend;
-  logic [14:0] quotient;
+  logic [1:0]  quotient_digit;
 
   assign dividend = front_codec ? 16'd16384 : 16'd16384 + {9'd0, lookup_td_magnitude[7:1]};
 
@@ -95,22 +96,73 @@ module dmr_colloc (
     .dividend (dividend),
     .divisor  (lookup_td_magnitude),
     .busy     (),
-    .quotient (quotient)
+    .digit    (quotient_digit),
+    .quotient ()
   );
 
-  // LIST-1 DELTAS
-  // R = |dist1| * 16384 / |tb| is formed while the divider runs.
-  logic [15:0] ratio_high;
-  logic [14:0] ratio_low;
+  // DISTANCE PRODUCTS
+  // |tb| and |dist1| times the quotient are accumulated from its digits, most significant
+  // first, as the divider produces them. The list-1 delta ratio R = |dist1| * 16384 / |tb|
+  // is accumulated the same way from the entry's ratio.
+  logic [9:0]  tb_triple;
+  logic [9:0]  dist1_triple;
+  logic [21:0] tb_product;
+  logic [21:0] dist1_product;
   logic [21:0] delta_ratio;
 
+  function automatic logic [21:0] digit_multiple(input logic [1:0] digit, input logic [7:0] value, input logic [9:0] triple);
+    case (digit)
+      2'd0:    digit_multiple = 22'd0;
+      2'd1:    digit_multiple = {14'd0, value};
+      2'd2:    digit_multiple = {13'd0, value, 1'b0};
+      default: digit_multiple = {12'd0, triple};
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
-    ratio_high <= dist1_magnitude * ratio[14:7];
-    ratio_low <= dist1_magnitude * ratio[6:0];
-    if (step == STEP_DELTA_PRODUCT)
-      delta_ratio <= 22'({ratio_high, 7'd0} + {8'd0, ratio_low});
+    tb_triple <= {2'b00, tb_magnitude} + {1'b0, tb_magnitude, 1'b0};
+    dist1_triple <= {2'b00, dist1_magnitude} + {1'b0, dist1_magnitude, 1'b0};
+    if (front_start) begin
+      ratio_digits <= {1'b0, lookup_entry[33:19]};
+    end
+    else if (step == 4'd1) begin
+      tb_product <= 22'd0;
+      dist1_product <= 22'd0;
+      delta_ratio <= 22'd0;
+    end
+    else if (step >= STEP_FIRST_DIGIT && step <= STEP_LAST_DIGIT) begin
+      tb_product <= {tb_product[19:0], 2'b00} + digit_multiple(quotient_digit, tb_magnitude, tb_triple);
+      dist1_product <= {dist1_product[19:0], 2'b00} + digit_multiple(quotient_digit, dist1_magnitude, dist1_triple);
+      delta_ratio <= {delta_ratio[19:0], 2'b00} + digit_multiple(ratio_digits[15:14], dist1_magnitude, dist1_triple);
+      ratio_digits <= {ratio_digits[13:0], 2'b00};
+    end
   end
 
+  logic        scale_negative;
+  logic [15:0] scale_shifted;
+  logic [10:0] scale_magnitude;
+
+  // H.264 scale factor DSF = clip(-1024, 1023, (tb * tx + 32) >> 6), kept as sign and
+  // magnitude. For a negative product the floor shift becomes -((|p| + 31) >> 6).
+  assign scale_negative = tb_negative ^ td_negative;
+  assign scale_shifted = 16'((tb_product + (scale_negative ? 22'd31 : 22'd32)) >> 6);
+
+  always_comb begin
+    if (scale_negative)
+      scale_magnitude = scale_shifted > 16'd1024 ? 11'd1024 : scale_shifted[10:0];
+    else
+      scale_magnitude = scale_shifted > 16'd1023 ? 11'd1023 : scale_shifted[10:0];
+  end
+
+  logic [21:0] factor0;  // AVS2 |tb| * qd, H.264 |DSF|
+  logic [21:0] factor1;  // AVS2 |dist1| * qd
+
+  always_ff @(posedge clk) begin
+    factor0 <= avs2 ? tb_product : {11'd0, scale_magnitude};
+    factor1 <= dist1_product;
+  end
+
+  // LIST-1 DELTAS
   logic [8:0] delta1_magnitude;
   logic [8:0] delta2_magnitude;
   logic [4:0] delta1_clipped;
@@ -140,55 +192,15 @@ module dmr_colloc (
     end
   end
 
-  // DISTANCE PRODUCTS
-  // |tb| and |dist1| times the quotient, in two stages.
-  logic [15:0] tb_high;
-  logic [14:0] tb_low;
-  logic [15:0] dist1_high;
-  logic [14:0] dist1_low;
-
-  always_ff @(posedge clk) begin
-    tb_high <= tb_magnitude * quotient[14:7];
-    tb_low <= tb_magnitude * quotient[6:0];
-    dist1_high <= dist1_magnitude * quotient[14:7];
-    dist1_low <= dist1_magnitude * quotient[6:0];
-  end
-
-  logic [21:0] tb_product;
-  logic        scale_negative;
-  logic [15:0] scale_shifted;
-  logic [10:0] scale_magnitude;
-
-  assign tb_product = 22'({tb_high, 7'd0} + {8'd0, tb_low});
-
-  // H.264 scale factor DSF = clip(-1024, 1023, (tb * tx + 32) >> 6), kept as sign and
-  // magnitude. For a negative product the floor shift becomes -((|p| + 31) >> 6).
-  assign scale_negative = tb_negative ^ td_negative;
-  assign scale_shifted = 16'((tb_product + (scale_negative ? 22'd31 : 22'd32)) >> 6);
-
-  always_comb begin
-    if (scale_negative)
-      scale_magnitude = scale_shifted > 16'd1024 ? 11'd1024 : scale_shifted[10:0];
-    else
-      scale_magnitude = scale_shifted > 16'd1023 ? 11'd1023 : scale_shifted[10:0];
-  end
-
-  logic [21:0] factor0;  // AVS2 |tb| * qd, H.264 |DSF|
-  logic [21:0] factor1;  // AVS2 |dist1| * qd
-
-  always_ff @(posedge clk) begin
-    factor0 <= avs2 ? tb_product : {11'd0, scale_magnitude};
-    factor1 <= 22'({dist1_high, 7'd0} + {8'd0, dist1_low});
-  end
-
   // VECTOR PRODUCTS
-  // Each of the four 14 x 22 products is split into three byte-wide partial products, which
-  // are summed over the next two stages.
+  // Each of the four 14 x 22 products is split into four partial products of at most six
+  // factor bits, which are summed over the next two stages.
   logic [13:0] product_m [4];    // list-0 x, list-0 y, list-1 x, list-1 y
   logic [21:0] product_k [4];
-  logic [21:0] partial0 [4];
-  logic [21:0] partial1 [4];
+  logic [19:0] partial0 [4];
+  logic [19:0] partial1 [4];
   logic [19:0] partial2 [4];
+  logic [17:0] partial3 [4];
   logic        l0x_negative;
   logic        l0y_negative;
 
@@ -210,9 +222,10 @@ module dmr_colloc (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      partial0[i] <= product_m[i] * product_k[i][7:0];
-      partial1[i] <= product_m[i] * product_k[i][15:8];
-      partial2[i] <= product_m[i] * product_k[i][21:16];
+      partial0[i] <= product_m[i] * product_k[i][5:0];
+      partial1[i] <= product_m[i] * product_k[i][11:6];
+      partial2[i] <= product_m[i] * product_k[i][17:12];
+      partial3[i] <= product_m[i] * product_k[i][21:18];
     end
     rounding[0] <= avs2 ? 14'd8192 : (l0x_negative ? 14'd127 : 14'd128);
     rounding[1] <= avs2 ? 14'd8192 : (l0y_negative ? 14'd127 : 14'd128);
@@ -220,15 +233,13 @@ module dmr_colloc (
     rounding[3] <= 14'd8192;
   end
 
-  logic [29:0] low_sum [4];
-  logic [19:0] partial2_q [4];
-  logic [13:0] rounding_q [4];
+  logic [26:0] low_sum [4];
+  logic [23:0] high_sum [4];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      low_sum[i] <= {8'd0, partial0[i]} + {partial1[i], 8'd0};
-      partial2_q[i] <= partial2[i];
-      rounding_q[i] <= rounding[i];
+      low_sum[i] <= {7'd0, partial0[i]} + {1'b0, partial1[i], 6'd0} + {13'd0, rounding[i]};
+      high_sum[i] <= {4'd0, partial2[i]} + {partial3[i], 6'd0};
     end
   end
 
@@ -237,7 +248,7 @@ module dmr_colloc (
 
   always_comb begin
     for (int i = 0; i < 4; i++)
-      total[i] = {6'd0, low_sum[i]} + {partial2_q[i], 16'd0} + {22'd0, rounding_q[i]};
+      total[i] = {9'd0, low_sum[i]} + {high_sum[i], 12'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -245,18 +256,9 @@ module dmr_colloc (
       scaled[i] <= avs2 || i >= 2 ? 22'(total[i] >> 14) : 22'(total[i] >> 8);
   end
 
-  // SIGNS AND CLIPPING
+  // SIGNS
   // A negated magnitude is formed as its complement plus one, so that the H.264 list-1
   // difference mvL0 - mvCol takes a single adder.
-  function automatic logic [15:0] clip16(input logic [23:0] value);
-    if (!value[23] && value[22:15] != 8'h00)
-      clip16 = 16'h7fff;
-    else if (value[23] && value[22:15] != 8'hff)
-      clip16 = 16'h8000;
-    else
-      clip16 = value[15:0];
-  endfunction
-
   logic [23:0] scaled_l0x;
   logic [23:0] scaled_l0y;
   logic [23:0] scaled_l1x;
@@ -279,31 +281,43 @@ module dmr_colloc (
   assign col_x_wide = 24'(col_x);
   assign col_y_wide = 24'(col_y);
 
-  always_comb begin
-    mv0_x = scaled_l0x + {23'd0, l0x_negative};
-    mv0_y = scaled_l0y + {23'd0, l0y_negative};
-    if (direct) begin
-      mv0_x = col_x_wide;
-      mv0_y = col_y_wide;
-      mv1_x = 24'd0;
-      mv1_y = 24'd0;
-    end
-    else if (avs2) begin
-      mv1_x = scaled_l1x + {23'd0, l1x_negative};
-      mv1_y = scaled_l1y + {23'd0, l1y_negative};
+  always_ff @(posedge clk) begin
+    mv0_x <= scaled_l0x + {23'd0, l0x_negative};
+    mv0_y <= scaled_l0y + {23'd0, l0y_negative};
+    if (avs2) begin
+      mv1_x <= scaled_l1x + {23'd0, l1x_negative};
+      mv1_y <= scaled_l1y + {23'd0, l1y_negative};
     end
     else begin
-      mv1_x = scaled_l0x + ~col_x_wide + (l0x_negative ? 24'd2 : 24'd1);
-      mv1_y = scaled_l0y + ~col_y_wide + (l0y_negative ? 24'd2 : 24'd1);
+      mv1_x <= scaled_l0x + ~col_x_wide + (l0x_negative ? 24'd2 : 24'd1);
+      mv1_y <= scaled_l0y + ~col_y_wide + (l0y_negative ? 24'd2 : 24'd1);
     end
   end
 
+  // CLIPPING
+  function automatic logic [15:0] clip16(input logic [23:0] value);
+    if (!value[23] && value[22:15] != 8'h00)
+      clip16 = 16'h7fff;
+    else if (value[23] && value[22:15] != 8'hff)
+      clip16 = 16'h8000;
+    else
+      clip16 = value[15:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (step == STEP_OUTPUT) begin
-      job_mv0_x <= clip16(mv0_x);
-      job_mv0_y <= clip16(mv0_y);
-      job_mv1_x <= clip16(mv1_x);
-      job_mv1_y <= clip16(mv1_y);
+      if (direct) begin
+        job_mv0_x <= 16'(col_x);
+        job_mv0_y <= 16'(col_y);
+        job_mv1_x <= 16'd0;
+        job_mv1_y <= 16'd0;
+      end
+      else begin
+        job_mv0_x <= clip16(mv0_x);
+        job_mv0_y <= clip16(mv0_y);
+        job_mv1_x <= clip16(mv1_x);
+        job_mv1_y <= clip16(mv1_y);
+      end
     end
   end
 

@@ -219,6 +219,7 @@ module dmr_command (
     .dividend (16'd16384),
     .divisor  (head_word[15] ? 8'd0 - head_word[15:8] : head_word[15:8]),
     .busy     (divider_busy),
+    .digit    (),
     .quotient (divider_quotient)
   );
 

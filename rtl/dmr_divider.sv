@@ -8,6 +8,7 @@ module dmr_divider (
   input  logic [7:0]  divisor,   // zero gives a meaningless quotient
 
   output logic        busy,
+  output logic [1:0]  digit,     // newest quotient digit, one a cycle while busy and the cycle after
   output logic [14:0] quotient   // valid once busy falls, until the next start; must fit 15 bits
 );
 
@@ -21,7 +22,7 @@ module dmr_divider (
   logic [9:0] divisor_1;
   logic [9:0] divisor_2;
   logic [9:0] divisor_3;
-  logic [1:0] digit;
+  logic [1:0] next_digit;
   logic [7:0] partial_next;
 
   assign partial = {remainder, dividend_q[15:14]};
@@ -31,19 +32,19 @@ module dmr_divider (
 
   always_comb begin
     if (partial >= divisor_3) begin
-      digit = 2'd3;
+      next_digit = 2'd3;
       partial_next = 8'(partial - divisor_3);
     end
     else if (partial >= divisor_2) begin
-      digit = 2'd2;
+      next_digit = 2'd2;
       partial_next = 8'(partial - divisor_2);
     end
     else if (partial >= divisor_1) begin
-      digit = 2'd1;
+      next_digit = 2'd1;
       partial_next = 8'(partial - divisor_1);
     end
     else begin
-      digit = 2'd0;
+      next_digit = 2'd0;
       partial_next = 8'(partial);
     end
   end
@@ -58,9 +59,11 @@ module dmr_divider (
     else if (busy) begin
       dividend_q <= {dividend_q[13:0], 2'b00};
       remainder <= partial_next;
-      quotient <= 15'({quotient, digit});
+      quotient <= 15'({quotient, next_digit});
     end
   end
+
+  assign digit = quotient[1:0];
 
   // CONTROL
   always_ff @(posedge clk) begin

@@ -101,7 +101,7 @@ module dmr_interp #(
   );
 
   // CANDIDATE PARAMETERS OF THE NEXT BLOCK
-  localparam int LEAD_CYCLES = 17;         // job_start to the cycle before the first tap select
+  localparam int LEAD_CYCLES = 16;         // job_start to the hand-over of the block
 
   logic              next_codec;
   logic              next_slot;
@@ -198,8 +198,8 @@ module dmr_interp #(
   end
 
   // CANDIDATE DELTAS
-  // After (0,0), the two dx = 0 candidates whose list-1 deltas are not negative come first.
-  // They only need list-1 rows that arrive in time, and the rows above (0,0) follow.
+  // After (0,0), the two dx = 0 candidates with non-negative list-1 deltas run first. They
+  // reach no lane-1 row above the first (0,0) row, and those rows are read last.
   logic signed [2:0] delta_x;
   logic signed [2:0] delta_y;
   logic [1:0]        list1_x;
@@ -264,11 +264,20 @@ module dmr_interp #(
   assign candidate = 5'(5'sd5 * (5'(delta_y) + 5'sd2) + 5'(delta_x) + 5'sd2);
 
   logic       copy_enable;
-  logic [3:0] filter0_start;
-  logic [3:0] filter1_start;
-  logic       filter_half;
-  logic [2:0] filter0_set;
-  logic [2:0] filter1_set;
+  logic [3:0] select0_start;
+  logic [3:0] select1_start;
+  logic       select_half;
+  logic [4:0] select0_set;
+  logic [4:0] select1_set;
+  logic [1:0] select0_fraction_x;
+  logic [1:0] select0_fraction_y;
+  logic [1:0] select1_fraction_x;
+  logic [1:0] select1_fraction_y;
+  logic       select_codec;
+  logic       select0_bypass_first;
+  logic       select_bypass_last;
+  logic [4:0] filter0_set;
+  logic [4:0] filter1_set;
   logic [1:0] filter0_fraction_x;
   logic [1:0] filter0_fraction_y;
   logic [1:0] filter1_fraction_x;
@@ -278,26 +287,39 @@ module dmr_interp #(
   logic       bypass_last;
 
   // The active banks take the shadow banks at every column start, and in every cycle of the
-  // streamed dx = 0 column until its last row is written.
-  assign copy_enable = running && (sequence_step <= 9'd32
+  // streamed dx = 0 column until its last row is written. The continuous copy must end
+  // before the dx = -2 pass writes its first row, 52 cycles after job_start.
+  assign copy_enable = running && (sequence_step <= 9'd33
                                    || (column != 3'd0 && candidate_row == 3'd0 && beat == 4'd0));
 
   always_ff @(posedge clk) begin
-    filter0_start      <= {1'b0, beat[3:1]} + offset0;
-    filter1_start      <= {1'b0, beat[3:1]} + offset1;
-    filter_half        <= beat[0];
-    filter0_set        <= codec ? {1'b0, sum0_y[1:0]} : 3'd4;
-    filter1_set        <= codec ? {1'b0, sum1_y[1:0]} : 3'd4;
-    filter0_fraction_x <= sum0_x;
-    filter0_fraction_y <= sum0_y[1:0];
-    filter1_fraction_x <= sum1_x;
-    filter1_fraction_y <= sum1_y[1:0];
-    filter_codec       <= codec;
-    // Rows 7 of (0,0) and row 0 of lane 0's first dx = 0 candidate come from the newest
+    select0_start        <= {1'b0, beat[3:1]} + offset0;
+    select1_start        <= {1'b0, beat[3:1]} + offset1;
+    select_half          <= beat[0];
+    select0_set          <= codec ? 5'(1) << sum0_y[1:0] : 5'b10000;
+    select1_set          <= codec ? 5'(1) << sum1_y[1:0] : 5'b10000;
+    select0_fraction_x   <= sum0_x;
+    select0_fraction_y   <= sum0_y[1:0];
+    select1_fraction_x   <= sum1_x;
+    select1_fraction_y   <= sum1_y[1:0];
+    select_codec         <= codec;
+    // Row 7 of (0,0) and row 0 of lane 0's first dx = 0 candidate come from the newest
     // half row, one cycle before the active bank holds them.
-    bypass_last        <= column == 3'd0 && candidate_row == 3'd0;
-    bypass0_first      <= column == 3'd0 && candidate_row == 3'd1 && beat[3:1] == 3'd0
-                          && shifted0 && offset0 == 4'd0;
+    select_bypass_last   <= column == 3'd0 && candidate_row == 3'd0;
+    select0_bypass_first <= column == 3'd0 && candidate_row == 3'd1 && beat[3:1] == 3'd0
+                            && shifted0 && offset0 == 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    filter0_set        <= select0_set;
+    filter1_set        <= select1_set;
+    filter0_fraction_x <= select0_fraction_x;
+    filter0_fraction_y <= select0_fraction_y;
+    filter1_fraction_x <= select1_fraction_x;
+    filter1_fraction_y <= select1_fraction_y;
+    filter_codec       <= select_codec;
+    bypass0_first      <= select0_bypass_first;
+    bypass_last        <= select_bypass_last;
   end
 
   // LANES
@@ -315,8 +337,8 @@ module dmr_interp #(
     .fetch_fraction    (fetch0_fraction),
     .fetch_codec       (fetch_codec),
     .copy_enable       (copy_enable),
-    .filter_start      (filter0_start),
-    .filter_half       (filter_half),
+    .select_start      (select0_start),
+    .select_half       (select_half),
     .filter_set        (filter0_set),
     .filter_fraction_x (filter0_fraction_x),
     .filter_fraction_y (filter0_fraction_y),
@@ -340,8 +362,8 @@ module dmr_interp #(
     .fetch_fraction    (fetch1_fraction),
     .fetch_codec       (fetch_codec),
     .copy_enable       (copy_enable),
-    .filter_start      (filter1_start),
-    .filter_half       (filter_half),
+    .select_start      (select1_start),
+    .select_half       (select_half),
     .filter_set        (filter1_set),
     .filter_fraction_x (filter1_fraction_x),
     .filter_fraction_y (filter1_fraction_y),
@@ -352,37 +374,34 @@ module dmr_interp #(
   );
 
   // PREDICTION STREAM
-  // The beat tags follow the data through the tap select, filter and output registers.
-  logic [2:0] tag_valid;
-  logic [2:0] tag_first;
-  logic [4:0] tag_candidate [3];
-  logic [3:0] tag_beat [3];
-  logic [2:0] tag_slot;
+  // The beat tags follow the data through the tap select, the two filter stages and the
+  // output register, so the last beat of (0,0) leaves 36 cycles after job_start.
+  logic [3:0]      tag_valid;
+  logic [3:0]      tag_first;
+  logic [3:0][4:0] tag_candidate;
+  logic [3:0][3:0] tag_beat;
+  logic [3:0]      tag_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_valid     <= '0;
       tag_first     <= '0;
-      tag_candidate <= '{default: '0};
-      tag_beat      <= '{default: '0};
+      tag_candidate <= '0;
+      tag_beat      <= '0;
       tag_slot      <= '0;
     end else begin
-      tag_valid        <= {tag_valid[1:0], running};
-      tag_first        <= {tag_first[1:0], running && sequence_step == 9'd0};
-      tag_candidate[0] <= running ? candidate : 5'd0;
-      tag_candidate[1] <= tag_candidate[0];
-      tag_candidate[2] <= tag_candidate[1];
-      tag_beat[0]      <= running ? beat : 4'd0;
-      tag_beat[1]      <= tag_beat[0];
-      tag_beat[2]      <= tag_beat[1];
-      tag_slot         <= {tag_slot[1:0], running && slot};
+      tag_valid     <= {tag_valid[2:0], running};
+      tag_first     <= {tag_first[2:0], running && sequence_step == 9'd0};
+      tag_candidate <= {tag_candidate[2:0], running ? candidate : 5'd0};
+      tag_beat      <= {tag_beat[2:0], running ? beat : 4'd0};
+      tag_slot      <= {tag_slot[2:0], running && slot};
     end
   end
 
-  assign pred_valid       = tag_valid[2];
-  assign pred_block_first = tag_first[2];
-  assign pred_candidate   = tag_candidate[2];
-  assign pred_beat        = tag_beat[2];
-  assign pred_slot        = tag_slot[2];
+  assign pred_valid       = tag_valid[3];
+  assign pred_block_first = tag_first[3];
+  assign pred_candidate   = tag_candidate[3];
+  assign pred_beat        = tag_beat[3];
+  assign pred_slot        = tag_slot[3];
 
 endmodule

@@ -16,9 +16,9 @@ module dmr_interp_lane #(
 
   input  logic         copy_enable,
 
-  input  logic [3:0]   filter_start,       // first bank row of the vertical taps
-  input  logic         filter_half,
-  input  logic [2:0]   filter_set,
+  input  logic [3:0]   select_start,       // first bank row of the vertical taps
+  input  logic         select_half,
+  input  logic [4:0]   filter_set,         // one-hot coefficient set
   input  logic [1:0]   filter_fraction_x,
   input  logic [1:0]   filter_fraction_y,
   input  logic         filter_codec,
@@ -31,24 +31,20 @@ module dmr_interp_lane #(
   // COEFFICIENT SETS
   // Every coefficient is the sum of at most three signed powers of two. A negative term is
   // taken as its ones' complement, and the missing ones are added back per half filter.
-  localparam logic [2:0] SET_INTEGER = 3'd0;   // AVS2 integer position, gain 64
-  localparam logic [2:0] SET_H264    = 3'd4;
+  // The set is one-hot: AVS2 integer (gain 64), quarter, half, three-quarter, H.264.
+  localparam int SET_INTEGER = 0;
+  localparam int SET_H264    = 4;
 
-  function automatic logic [23:0] pick(input logic [2:0] set, input logic [23:0] integer_term,
+  function automatic logic [23:0] pick(input logic [4:0] set, input logic [23:0] integer_term,
                                        input logic [23:0] quarter, input logic [23:0] half,
                                        input logic [23:0] three_quarter,
                                        input logic [23:0] h264_term);
-    case (set)
-      3'd0:    return integer_term;
-      3'd1:    return quarter;
-      3'd2:    return half;
-      3'd3:    return three_quarter;
-      default: return h264_term;
-    endcase
+    return (integer_term & {24{set[0]}}) | (quarter & {24{set[1]}}) | (half & {24{set[2]}})
+         | (three_quarter & {24{set[3]}}) | (h264_term & {24{set[4]}});
   endfunction
 
-  function automatic logic [23:0] tap_product(input logic [23:0] x, input logic [2:0] set,
-                                              input int tap);
+  function automatic logic [2:0][23:0] tap_terms(input logic [23:0] x, input logic [4:0] set,
+                                                 input int tap);
     logic [23:0] zero;
     logic [23:0] first;
     logic [23:0] second;
@@ -93,15 +89,56 @@ module dmr_interp_lane #(
         first = pick(set, zero, ~x, ~x, ~x, zero);
       end
     endcase
-    return first + second + third;
+    return {third, second, first};
   endfunction
 
-  function automatic logic [23:0] half_correction(input logic [2:0] set);
-    case (set)
-      SET_INTEGER: return 24'd0;
-      SET_H264:    return 24'd2;
-      default:     return 24'd4;
-    endcase
+  // Carry-save sum of ten operands, five levels of full adders.
+  function automatic logic [1:0][23:0] full_add(input logic [23:0] a, input logic [23:0] b,
+                                                input logic [23:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [1:0][23:0] compress(input logic [9:0][23:0] operand);
+    logic [1:0][23:0] level1 [3];
+    logic [1:0][23:0] level2 [2];
+    logic [1:0][23:0] level3;
+    logic [1:0][23:0] level4;
+    level1[0] = full_add(operand[0], operand[1], operand[2]);
+    level1[1] = full_add(operand[3], operand[4], operand[5]);
+    level1[2] = full_add(operand[6], operand[7], operand[8]);
+    level2[0] = full_add(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = full_add(level1[1][1], level1[2][0], level1[2][1]);
+    level3    = full_add(level2[0][0], level2[0][1], level2[1][0]);
+    level4    = full_add(level3[0], level3[1], level2[1][1]);
+    return full_add(level4[0], level4[1], operand[9]);
+  endfunction
+
+  // Operands of one half filter: the nine terms of four taps and a constant.
+  function automatic logic [9:0][23:0] half_operands(input logic [3:0][23:0] tap_value,
+                                                     input logic [4:0] set, input int first_tap,
+                                                     input logic [23:0] constant);
+    logic [2:0][23:0] terms [4];
+    for (int k = 0; k < 4; k++)
+      terms[k] = tap_terms(tap_value[k], set, first_tap + k);
+    if (first_tap == 0)
+      return {constant, terms[3][2], terms[3][1], terms[3][0], terms[2][2], terms[2][1],
+              terms[2][0], terms[1][1], terms[1][0], terms[0][0]};
+    return {constant, terms[3][0], terms[2][1], terms[2][0], terms[1][2], terms[1][1],
+            terms[1][0], terms[0][2], terms[0][1], terms[0][0]};
+  endfunction
+
+  function automatic logic [23:0] half_correction(input logic [4:0] set);
+    if (set[SET_INTEGER])
+      return 24'd0;
+    if (set[SET_H264])
+      return 24'd2;
+    return 24'd4;
+  endfunction
+
+  function automatic logic [4:0] set_of(input logic codec, input logic [1:0] fraction);
+    if (!codec)
+      return 5'b10000;
+    return 5'(1) << fraction;
   endfunction
 
   function automatic logic [7:0] clip_pixel(input logic signed [15:0] value);
@@ -109,15 +146,16 @@ module dmr_interp_lane #(
       return 8'd0;
     if (value > 16'sd255)
       return 8'd255;
-    return value[7:0];
+    return 8'(value);
   endfunction
 
   // ROW ALIGNMENT
+  logic         row_loaded;
   logic [127:0] first_word;
   logic [119:0] row_pixels;                // 15 pixels from the first filter tap on
   logic [4:0]   row_index;
   logic [1:0]   row_fraction;
-  logic         row_codec;
+  logic [4:0]   row_set;
   logic         first_word_clock;
   logic         row_clock;
   logic [255:0] word_pair;
@@ -130,9 +168,11 @@ module dmr_interp_lane #(
     .gated_clk   (first_word_clock)
   );
 
+  // The row register shifts by four pixels after the left half, so that the horizontal
+  // filters always read the same eleven pixels.
   dmr_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (fetch_valid && fetch_second),
+    .enable      (fetch_valid && fetch_second || row_loaded),
     .test_enable (scan_enable),
     .gated_clk   (row_clock)
   );
@@ -145,18 +185,20 @@ module dmr_interp_lane #(
   end
 
   always_ff @(posedge row_clock) begin
-    row_pixels   <= aligned_row;
-    row_index    <= fetch_row;
-    row_fraction <= fetch_fraction;
-    row_codec    <= fetch_codec;
+    if (row_loaded) begin
+      row_pixels <= {32'd0, row_pixels[119:32]};
+    end else begin
+      row_pixels   <= aligned_row;
+      row_index    <= fetch_row;
+      row_fraction <= fetch_fraction;
+      row_set      <= set_of(fetch_codec, fetch_fraction);
+    end
   end
 
   // HORIZONTAL PASS
-  logic       row_loaded;
-  logic       right_pending;
-  logic       horizontal_valid;
-  logic       horizontal_half;
-  logic [2:0] horizontal_set;
+  logic             right_pending;
+  logic             horizontal_valid;
+  logic             horizontal_half;
   logic [10:0][7:0] half_pixels;
 
   always_ff @(posedge clk) begin
@@ -171,39 +213,33 @@ module dmr_interp_lane #(
 
   assign horizontal_valid = row_loaded || right_pending;
   assign horizontal_half  = right_pending;
-  assign horizontal_set   = row_codec ? {1'b0, row_fraction} : SET_H264;
 
-  always_comb begin
-    for (int p = 0; p < 11; p++)
-      half_pixels[p] = horizontal_half ? row_pixels[8 * (p + 4) +: 8] : row_pixels[8 * p +: 8];
-  end
+  assign half_pixels = row_pixels[87:0];
 
-  logic [3:0][15:0] horizontal_low;       // taps 0 to 3
-  logic [3:0][15:0] horizontal_high;      // taps 4 to 7
-  logic [3:0][7:0]  horizontal_sample;
+  // The first stage leaves each half filter in carry-save form.
+  logic [3:0][3:0][15:0] horizontal_partial;   // low sum, low carry, high sum, high carry
+  logic [3:0][7:0]       horizontal_sample;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [23:0] low;
-      logic [23:0] high;
-      low  = half_correction(horizontal_set);
-      high = half_correction(horizontal_set);
-      for (int k = 0; k < 4; k++)
-        low = low + tap_product({16'd0, half_pixels[i + k]}, horizontal_set, k);
-      for (int k = 4; k < 8; k++)
-        high = high + tap_product({16'd0, half_pixels[i + k]}, horizontal_set, k);
-      horizontal_low[i]    = low[15:0];
-      horizontal_high[i]   = high[15:0];
-      horizontal_sample[i] = (row_fraction == 2'd3) ? half_pixels[i + 4] : half_pixels[i + 3];
+  for (genvar i = 0; i < 4; i++) begin : g_horizontal
+    logic [7:0][23:0] window;
+    logic [1:0][23:0] low;
+    logic [1:0][23:0] high;
+
+    for (genvar k = 0; k < 8; k++) begin : g_tap
+      assign window[k] = {16'd0, half_pixels[i + k]};
     end
+
+    assign low  = compress(half_operands(window[3:0], row_set, 0, half_correction(row_set)));
+    assign high = compress(half_operands(window[7:4], row_set, 4, half_correction(row_set)));
+    assign horizontal_partial[i] = {high[1][15:0], high[0][15:0], low[1][15:0], low[0][15:0]};
+    assign horizontal_sample[i]  = (row_fraction == 2'd3) ? half_pixels[i + 4] : half_pixels[i + 3];
   end
 
-  logic [3:0][15:0] h_low;
-  logic [3:0][15:0] h_high;
-  logic [3:0][7:0]  h_sample;
-  logic [4:0]  h_row;
-  logic        h_half;
-  logic        h_valid;
+  logic [3:0][3:0][15:0] h_partial;
+  logic [3:0][7:0]       h_sample;
+  logic [4:0]            h_row;
+  logic                  h_half;
+  logic                  h_valid;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -213,11 +249,10 @@ module dmr_interp_lane #(
   end
 
   always_ff @(posedge clk) begin
-    h_row    <= row_index;
-    h_half   <= horizontal_half;
-    h_low    <= horizontal_low;
-    h_high   <= horizontal_high;
-    h_sample <= horizontal_sample;
+    h_row     <= row_index;
+    h_half    <= horizontal_half;
+    h_partial <= horizontal_partial;
+    h_sample  <= horizontal_sample;
   end
 
   // FILTER BANKS
@@ -226,11 +261,11 @@ module dmr_interp_lane #(
   logic [3:0][23:0] h_entry;
   logic [7:0][23:0] shadow_bank [ROWS];
   logic [7:0][23:0] active_bank [ROWS];
-  logic [3:0][23:0] newest;                // last half row written, for the streamed (0,0)
+  logic [3:0][23:0] newest;                // half row written at the last edge
 
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      h_entry[i] = {h_sample[i], h_low[i] + h_high[i]};
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    assign h_entry[i] = {h_sample[i],
+                         h_partial[i][0] + h_partial[i][1] + h_partial[i][2] + h_partial[i][3]};
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_bank_row
@@ -270,147 +305,184 @@ module dmr_interp_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (h_valid)
-      newest <= h_entry;
+    newest <= h_entry;
   end
 
   // VERTICAL TAP SELECTION
-  // The half select comes first, so the row shifter carries four columns instead of eight.
+  // The taps are registered before the filters. The streamed rows that are still one cycle
+  // short of the active bank are taken from the newest half row after this register.
   logic [95:0] half_rows  [ROWS];
   logic [95:0] shift_by_8 [15];
   logic [95:0] shift_by_4 [11];
   logic [95:0] shift_by_2 [9];
   logic [95:0] shift_by_1 [8];
-  logic [95:0] taps [8];
 
-  always_comb begin
-    for (int r = 0; r < ROWS; r++)
-      for (int i = 0; i < 4; i++)
-        half_rows[r][24 * i +: 24] = filter_half ? active_bank[r][4 + i] : active_bank[r][i];
+  for (genvar r = 0; r < ROWS; r++) begin : g_half_row
+    assign half_rows[r] = select_half ? active_bank[r][7:4] : active_bank[r][3:0];
+  end
 
-    for (int r = 0; r < 15; r++) begin
-      if (r + 8 < ROWS)
-        shift_by_8[r] = filter_start[3] ? half_rows[r + 8] : half_rows[r];
-      else
-        shift_by_8[r] = filter_start[3] ? '0 : half_rows[r];
+  // The start never exceeds ROWS - 8, so rows beyond the bank are never selected.
+  for (genvar r = 0; r < 15; r++) begin : g_shift_by_8
+    if (r + 8 < ROWS) begin : g_select
+      assign shift_by_8[r] = select_start[3] ? half_rows[r + 8] : half_rows[r];
+    end else begin : g_keep
+      assign shift_by_8[r] = half_rows[r];
     end
-    for (int r = 0; r < 11; r++)
-      shift_by_4[r] = filter_start[2] ? shift_by_8[r + 4] : shift_by_8[r];
-    for (int r = 0; r < 9; r++)
-      shift_by_2[r] = filter_start[1] ? shift_by_4[r + 2] : shift_by_4[r];
-    for (int r = 0; r < 8; r++)
-      shift_by_1[r] = filter_start[0] ? shift_by_2[r + 1] : shift_by_2[r];
+  end
 
-    for (int k = 0; k < 8; k++)
-      taps[k] = shift_by_1[k];
-    if (bypass_first)
-      taps[0] = newest;
-    if (bypass_last)
-      taps[7] = newest;
+  for (genvar r = 0; r < 11; r++) begin : g_shift_by_4
+    assign shift_by_4[r] = select_start[2] ? shift_by_8[r + 4] : shift_by_8[r];
+  end
+
+  for (genvar r = 0; r < 9; r++) begin : g_shift_by_2
+    assign shift_by_2[r] = select_start[1] ? shift_by_4[r + 2] : shift_by_4[r];
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_shift_by_1
+    assign shift_by_1[r] = select_start[0] ? shift_by_2[r + 1] : shift_by_2[r];
   end
 
   // VERTICAL FILTERS
-  logic [3:0][23:0] vertical_low;
-  logic [3:0][23:0] vertical_high;
-  logic [3:0][7:0]  vertical_b;
-  logic [3:0][7:0]  vertical_s;
-  logic [3:0][15:0] vertical_integer;
-  logic [3:0][7:0]  vertical_sample;
-  logic [3:0][7:0]  vertical_next;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [23:0]        low;
-      logic [23:0]        high;
-      logic signed [15:0] w [8];
-      logic [7:0]         sample [8];
-      for (int k = 0; k < 8; k++) begin
-        w[k]      = signed'(taps[k][24 * i +: 16]);
-        sample[k] = taps[k][24 * i + 16 +: 8];
-      end
-      low  = half_correction(filter_set) + ((filter_set == SET_H264) ? 24'd512 : 24'd2048);
-      high = half_correction(filter_set);
-      for (int k = 0; k < 4; k++)
-        low = low + tap_product(24'(w[k]), filter_set, k);
-      for (int k = 4; k < 8; k++)
-        high = high + tap_product(24'(w[k]), filter_set, k);
-      vertical_low[i]     = low;
-      vertical_high[i]    = high;
-      vertical_b[i]       = clip_pixel((w[3] + 16'sd16) >>> 5);
-      vertical_s[i]       = clip_pixel((w[4] + 16'sd16) >>> 5);
-      vertical_integer[i] = signed'({8'd0, sample[1]}) + signed'({8'd0, sample[6]})
-                          - 16'sd5 * (signed'({8'd0, sample[2]}) + signed'({8'd0, sample[5]}))
-                          + 16'sd20 * (signed'({8'd0, sample[3]}) + signed'({8'd0, sample[4]}));
-      vertical_sample[i]  = sample[3];
-      vertical_next[i]    = sample[4];
-    end
-  end
-
-  logic [3:0][23:0] v_low;
-  logic [3:0][23:0] v_high;
-  logic [3:0][7:0]  v_b;                   // H.264 b of the output row
-  logic [3:0][7:0]  v_s;                   // H.264 b of the row below
-  logic [3:0][15:0] v_integer;             // H.264 6-tap of the bank's integer column
-  logic [3:0][7:0]  v_sample;
-  logic [3:0][7:0]  v_next;
-  logic [1:0]         v_fraction_x;
-  logic [1:0]         v_fraction_y;
-  logic               v_codec;
+  // Per output column: tap select, filter stage in carry-save form with the H.264 samples
+  // that need no horizontal sum, and the output stage with the final sums and averages.
+  logic [1:0] v_fraction_x;
+  logic [1:0] v_fraction_y;
+  logic       v_codec;
+  logic       v_centre;                    // H.264 position uses j
+  logic       v_centre_only;               // H.264 position is j
 
   always_ff @(posedge clk) begin
-    v_low        <= vertical_low;
-    v_high       <= vertical_high;
-    v_b          <= vertical_b;
-    v_s          <= vertical_s;
-    v_integer    <= vertical_integer;
-    v_sample     <= vertical_sample;
-    v_next       <= vertical_next;
-    v_fraction_x <= filter_fraction_x;
-    v_fraction_y <= filter_fraction_y;
-    v_codec      <= filter_codec;
+    v_fraction_x  <= filter_fraction_x;
+    v_fraction_y  <= filter_fraction_y;
+    v_codec       <= filter_codec;
+    v_centre      <= (filter_fraction_x == 2'd2 && filter_fraction_y != 2'd0)
+                     || (filter_fraction_y == 2'd2 && filter_fraction_x != 2'd0);
+    v_centre_only <= filter_fraction_x == 2'd2 && filter_fraction_y == 2'd2;
   end
 
-  // OUTPUT STAGE
-  logic [31:0] output_pixels;
+  for (genvar i = 0; i < 4; i++) begin : g_column
+    // TAP SELECT STAGE
+    // The integer samples of taps 1 to 6 are kept as the three symmetric pair sums of the
+    // H.264 6-tap, with taps 3 and 4 also kept alone for the quarter-sample averages.
+    logic [5:0][15:0]   inner;             // horizontal sums of taps 1 to 6
+    logic signed [15:0] first_selected;
+    logic signed [15:0] last_selected;
+    logic [2:0][8:0]    pair;              // integer samples of taps 1 + 6, 2 + 5, 3 + 4
+    logic [7:0]         sample;            // integer sample of the output row
+    logic [7:0]         next_sample;       // integer sample of the row below
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic signed [23:0] total;
-      logic [7:0]         avs2;
-      logic [7:0]         centre;          // H.264 j
-      logic [7:0]         vertical;        // H.264 h (or m) of the bank's integer column
-      logic [7:0]         first;
-      logic [7:0]         second;
-      logic [7:0]         average;
-      total    = signed'(v_low[i] + v_high[i]);
-      avs2     = clip_pixel(16'(total >>> 12));
-      centre   = clip_pixel(16'(total >>> 10));
-      vertical = clip_pixel((signed'(v_integer[i]) + 16'sd16) >>> 5);
+    always_ff @(posedge clk) begin
+      first_selected <= signed'(shift_by_1[0][24 * i +: 16]);
+      last_selected  <= signed'(shift_by_1[7][24 * i +: 16]);
+      for (int k = 1; k < 7; k++)
+        inner[k - 1] <= shift_by_1[k][24 * i +: 16];
+      for (int k = 1; k < 4; k++)
+        pair[k - 1] <= {1'b0, shift_by_1[k][24 * i + 16 +: 8]}
+                       + {1'b0, shift_by_1[7 - k][24 * i + 16 +: 8]};
+      sample      <= shift_by_1[3][24 * i + 16 +: 8];
+      next_sample <= shift_by_1[4][24 * i + 16 +: 8];
+    end
+
+    // FILTER STAGE
+    logic [7:0][23:0]   tap_value;         // horizontal sums, sign extended
+    logic signed [15:0] integer_sum;       // H.264 6-tap of the bank's integer column
+    logic [7:0]         half_sample;       // H.264 b
+    logic [7:0]         next_half;         // H.264 s
+    logic [7:0]         vertical;          // H.264 h (or m)
+    logic [7:0]         partner;           // H.264 sample averaged with j
+    logic [1:0][23:0]   low;
+    logic [1:0][23:0]   high;
+
+    assign tap_value[0] = 24'(bypass_first ? signed'(newest[i][15:0]) : first_selected);
+    assign tap_value[7] = 24'(bypass_last ? signed'(newest[i][15:0]) : last_selected);
+
+    for (genvar k = 1; k < 7; k++) begin : g_tap
+      assign tap_value[k] = 24'(signed'(inner[k - 1]));
+    end
+
+    assign low  = compress(half_operands(tap_value[3:0], filter_set, 0,
+                                         2 * half_correction(filter_set)
+                                         + (filter_set[SET_H264] ? 24'd512 : 24'd2048)));
+    assign high = compress(half_operands(tap_value[7:4], filter_set, 4, 24'd0));
+
+    assign integer_sum = signed'({7'd0, pair[0]}) - 16'sd5 * signed'({7'd0, pair[1]})
+                       + 16'sd20 * signed'({7'd0, pair[2]});
+    assign half_sample = clip_pixel((signed'(inner[2]) + 16'sd16) >>> 5);
+    assign next_half   = clip_pixel((signed'(inner[3]) + 16'sd16) >>> 5);
+    assign vertical    = clip_pixel((integer_sum + 16'sd16) >>> 5);
+    assign partner     = (filter_fraction_x != 2'd2) ? vertical
+                       : (filter_fraction_y == 2'd1) ? half_sample : next_half;
+
+    logic [3:0][23:0] v_partial;
+    logic [7:0]       v_sample;
+    logic [7:0]       v_next_sample;
+    logic [7:0]       v_half_sample;
+    logic [7:0]       v_next_half;
+    logic [7:0]       v_vertical;
+    logic [7:0]       v_partner;
+
+    always_ff @(posedge clk) begin
+      v_partial     <= {high, low};
+      v_sample      <= sample;
+      v_next_sample <= next_sample;
+      v_half_sample <= half_sample;
+      v_next_half   <= next_half;
+      v_vertical    <= vertical;
+      v_partner     <= partner;
+    end
+
+    logic [7:0] direct;                    // H.264 positions without j
+
+    always_comb begin
+      logic [7:0] first;
+      logic [7:0] second;
       case (v_fraction_y)
         2'd0: begin
-          first  = (v_fraction_x == 2'd2) ? v_b[i] : v_sample[i];
-          second = (v_fraction_x == 2'd0) ? v_sample[i] : v_b[i];
+          first  = (v_fraction_x == 2'd2) ? v_half_sample : v_sample;
+          second = (v_fraction_x == 2'd0) ? v_sample : v_half_sample;
         end
         2'd1: begin
-          first  = (v_fraction_x == 2'd0) ? v_sample[i] : v_b[i];
-          second = (v_fraction_x == 2'd2) ? centre : vertical;
+          first  = (v_fraction_x == 2'd0) ? v_sample : v_half_sample;
+          second = v_vertical;
         end
         2'd2: begin
-          first  = (v_fraction_x == 2'd2) ? centre : vertical;
-          second = (v_fraction_x == 2'd0) ? vertical : centre;
+          first  = v_vertical;
+          second = v_vertical;
         end
         default: begin
-          first  = (v_fraction_x == 2'd0) ? v_next[i] : v_s[i];
-          second = (v_fraction_x == 2'd2) ? centre : vertical;
+          first  = (v_fraction_x == 2'd0) ? v_next_sample : v_next_half;
+          second = v_vertical;
         end
       endcase
-      average = 8'(({1'b0, first} + {1'b0, second} + 9'd1) >> 1);
-      output_pixels[8 * i +: 8] = v_codec ? avs2 : average;
+      direct = 8'(({1'b0, first} + {1'b0, second} + 9'd1) >> 1);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    pred <= output_pixels;
+    // OUTPUT STAGE
+    // The average with j is taken from one sum with the partner sample scaled in, which is
+    // exact whenever j is not clipped, and the two clipped cases are chosen beside it.
+    logic signed [23:0] total;
+    logic [7:0]         with_partner;
+    logic [7:0]         centre;
+    logic [7:0]         centre_average;
+
+    assign total          = signed'(v_partial[0] + v_partial[1] + v_partial[2] + v_partial[3]);
+    assign with_partner   = 8'((v_partial[0] + v_partial[1] + v_partial[2] + v_partial[3]
+                                + {6'd0, v_partner, 10'd0} + 24'd1024) >> 11);
+    assign centre         = clip_pixel(16'(total >>> 10));
+    assign centre_average = total < 0              ? 8'(({1'b0, v_partner} + 9'd1) >> 1)
+                          : total >= 24'sd262144   ? 8'(({1'b0, v_partner} + 9'd256) >> 1)
+                          : with_partner;
+
+    always_ff @(posedge clk) begin
+      if (v_codec)
+        pred[8 * i +: 8] <= clip_pixel(16'(total >>> 12));
+      else if (!v_centre)
+        pred[8 * i +: 8] <= direct;
+      else if (v_centre_only)
+        pred[8 * i +: 8] <= centre;
+      else
+        pred[8 * i +: 8] <= centre_average;
+    end
   end
 
 endmodule
