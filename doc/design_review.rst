@@ -5,18 +5,23 @@ Design review
 The first architecture was reviewed against the requirements before design work began, by
 working concrete cases through it. Rows R1 to R13 are the faults of that review. Rows S1 to S5
 come from a second review of the same architecture, and rows T1 to T7 from checking the rules of
-the specification against one another. Each row gives the failing case, the fix now in the specification and the bench run
-that covers it. The runs and their results are recorded in the run table.
+the specification against one another. Row U1 records the change of the interpolator made while
+the RTL was built.
+
+Each row gives the failing case, the fix now in the specification, and the bench run that
+covers it with its result on the current RTL. All twelve bench runs pass. The mutant check
+passed as well, and the run records list the mutants that survived it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 38 8 30 12 6
 
    * - case
      - failing case
      - severity
      - fix or reason for none
      - covering run
+     - result
    * - R1
      - Picture at POC 1 between anchors at 0 and 4, so dist0 = 1 and dist1 = 3. Delta +2 needs a
        list-1 change of -6 quarter pels, and the first clip to 4 gave -4. 16 of the 25
@@ -25,6 +30,7 @@ that covers it. The runs and their results are recorded in the run table.
      - List-1 copies are exact up to 16 quarter pels (ratios up to 8), with a 23 x 23 patch in
        lane 1. Larger ratios saturate with a flag, a stated limit of the unit.
      - codecs (ratios 1/3, 1, 2, 3, 7, 8, 9, both codecs)
+     - pass
    * - R2
      - Job B, sent 2 cycles after job A, was started at cycle 400, so its direct cost came
        about 460 cycles after its command against 64. A block behind a distance packet waited
@@ -34,6 +40,7 @@ that covers it. The runs and their results are recorded in the run table.
        apart, and an early job waits with the late flag. Ratio divisions run when the TABLE
        packet is executed.
      - workload (direct_cycles, result_cycles), early
+     - pass
    * - R3
      - A distance or codec packet right behind the last block of a picture changed the ratio
        and codec while that block had 24 candidates left, so its result matched neither
@@ -42,6 +49,7 @@ that covers it. The runs and their results are recorded in the run table.
      - Shadow and active configuration, a SWAP packet in command order, and a snapshot taken at
        job start.
      - config
+     - pass
    * - R4
      - Windows rewritten whole at every macroblock need 4 x 132.5 words per 400 cycles, 133% of
        the fill bus of a row of four.
@@ -49,13 +57,15 @@ that covers it. The runs and their results are recorded in the run table.
      - Windows are stored modulo 64 in picture coordinates, so a row needs 69% of the bus at
        full cadence.
      - workload (three other IDs at their full share, block_cycles)
+     - pass
    * - R5
      - With ``result_ready`` low for 2,000 cycles, ten or more result words had nowhere to go,
        and the queue depth was not stated.
      - high
-     - A 6-word result queue, a job starts only with room for its three words, and credits
-       ride in every typed word.
+     - A result queue of two blocks and the output register, a job starts only with room for
+       its block, and credits ride in every typed word.
      - stall
+     - pass
    * - R6
      - Resetting the second instance of a row dropped every word for the third and fourth, and
        their credits leaked until they stalled. A reset ID of 0 made it take the first
@@ -64,6 +74,7 @@ that covers it. The runs and their results are recorded in the run table.
      - Pass-through registers without reset, an unassigned ID after reset, and a full credit
        grant after reset, with the sender's counts cleared.
      - reset, passthrough
+     - pass
    * - R7
      - One lost or unknown command word misframed every later packet at this instance and at
        every instance east of it.
@@ -71,6 +82,7 @@ that covers it. The runs and their results are recorded in the run table.
      - Bit 31 marks each header, unknown and incomplete packets are discarded up to the next
        header, and ENUMERATE is matched on headers only.
      - framing
+     - pass
    * - R8
      - At full cadence the previous block reads its source slot about 40 cycles into the next
        block, and the first architecture let the sender overwrite the slot from the next block's start.
@@ -78,6 +90,7 @@ that covers it. The runs and their results are recorded in the run table.
      - A target is held until the best word of the last job naming it, and fill words to it
        wait in the fill FIFO. S3 extends the hold to jobs that have not started.
      - hold
+     - pass
    * - R9
      - With td = 0 the division was undefined and the scale factor clipped to 1,023, while
        H.264 takes mvL0 = mvCol and mvL1 = 0 for a long-term reference or a zero POC
@@ -86,6 +99,7 @@ that covers it. The runs and their results are recorded in the run table.
      - A no-scaling flag per table entry, and td = 0, bypass the division. tb = 0 gives zero
        list-1 copies.
      - codecs (td = 0, td = 1, tb = 0, long-term, both codecs)
+     - pass
    * - R10
      - At L = 8 the streamed first candidate holds the filters for 208 cycles a block against
        200.
@@ -93,23 +107,27 @@ that covers it. The runs and their results are recorded in the run table.
      - L = 4 is built and elaboration rejects any other value. L = 8 would need alternating
        vertical filters and two SATD accumulators.
      - workload (block_cycles)
+     - pass
    * - R11
      - Vectors that point past the window had no defined outcome.
      - medium
      - First fixed by clipping to the window with a flag, then replaced by the fix of S4.
      - window
+     - pass
    * - R12
      - The kit's SRAM model ORs each write into the old word and starts at X, so the second
        fill of a buffer reads wrong in simulation.
      - medium
      - The project's own plain-write models of both macros, named as the models for sign-off.
      - refill
+     - pass
    * - R13
      - The largest cost is 32,640, so the first 13-bit cost field in an 18-bit compare
        wrapped.
      - low
      - A 15-bit cost and a 5-bit index, compared as a 20-bit pair.
      - maxcost
+     - pass
    * - S1
      - Four jobs use list-0 buffer 0, at cycles 0, 400, 800 and 1,200. At cycle 100 a word of
        the next window for buffer 0 arrives, then the second job's source words for free
@@ -121,16 +139,18 @@ that covers it. The runs and their results are recorded in the run table.
        been written, and otherwise waits with the late flag. The sender is told that filling a
        held target delays later jobs.
      - hold
+     - pass
    * - S2
      - H.264 with dist0 = 1 and dist1 = 7, jobs 400 cycles apart. The last candidate (+2,+2)
        moves list 1 to fraction (3,2), which needs the vertical half-pel of integer columns
        from the patch. The next block's (0,0) rows arrive during that candidate, so output row
        3 reads patch rows 4 to 9 while rows 4 to 6 already hold the next block.
      - high
-     - Each filter bank entry keeps the integer sample beside the filtered one (4,992 more
-       flops), so the vertical filters never read the patch. Lanes and outline are sized for
-       it.
+     - The cause is removed because nothing is overwritten. No patch is kept (U1), each bank
+       entry holds the integer sample beside the filtered one, and the next block's rows go to
+       the shadow bank, which the active bank copies only after the last beat of the block.
      - codecs (H.264, ratio 7, jobs 400 cycles apart), workload
+     - pass
    * - S3
      - Block 3 alone uses list-0 buffer 1. With ``result_ready`` low and the queue reserved for
        blocks 1 and 2, block 3 arrives but cannot start, so the buffer counts as free. The
@@ -140,6 +160,7 @@ that covers it. The runs and their results are recorded in the run table.
      - A job holds its four targets from its last command word until its best word, against
        fill words that arrive after that command.
      - hold, stall
+     - pass
    * - S4
      - A block at x = 32 in a window covering x = 0 to 63 has a list-0 vector of +30 pixels.
        The first architecture clipped it to about +20 pixels and reported that cost as the direct
@@ -150,6 +171,7 @@ that covers it. The runs and their results are recorded in the run table.
        window1 flag marks the block invalid, and the block is still computed with modulo-64
        reads in the unit and the model.
      - window
+     - pass
    * - S5
      - The shadow list-1 distance is 2. Table entry 0 is written with tb = 2 (ratio 1), then
        the distance is changed to 1 and swapped. The ratio stayed 1 instead of 1/2, so delta
@@ -159,6 +181,7 @@ that covers it. The runs and their results are recorded in the run table.
        from the job's snapshot, so a DISTANCE write needs no recomputation and the write order
        does not matter.
      - config (both write orders)
+     - pass
    * - T1
      - ``rst`` is first sampled high at edge a. A direct word offered just before carries 3
        fill credits and transfers at edge a+1, because of the reset lag. A sender that cleared
@@ -168,6 +191,7 @@ that covers it. The runs and their results are recorded in the run table.
      - The sender clears its counts when it asserts ``rst`` and ignores credit fields until
        it releases it. Stated in the interface specification.
      - reset
+     - pass
    * - T2
      - A job starts at cycle s and its refIdxCol returns from the collocated SRAM two cycles
        later. A SWAP right behind it, with no division pending, takes effect at s+1, so the
@@ -175,15 +199,16 @@ that covers it. The runs and their results are recorded in the run table.
      - high
      - A SWAP waits until the job ahead of it has read its table entry.
      - config (SWAP at every offset after a job)
+     - pass
    * - T3
      - A TABLE packet right behind a job starts an 8-cycle ratio division on the one divider
        just before the job needs it. The job's front end slips by up to 7 cycles, so its direct
        word misses the fixed offset although the job started on time and is not flagged.
      - high
-     - Ratio divisions have their own divider in the command decoder. The sender rule for the
-       time between TABLE packets and their SWAP (10n + 16 cycles) is still to be confirmed on
-       the RTL, so this row stays open until the config run passes.
-     - config
+     - Ratio divisions have their own divider in the command decoder. The sender keeps a SWAP
+       at least 10n + 16 cycles after the first of the n TABLE packets before it.
+     - config, workload
+     - pass
    * - T4
      - In the sustained workload, own source words arrive in the last few cycles before a
        job's last command word. They are still in the fill FIFO at the job's earliest start,
@@ -191,9 +216,9 @@ that covers it. The runs and their results are recorded in the run table.
        sender rule avoided it.
      - medium
      - The sender sends no own fill word in the 16 cycles before a job's last command word.
-       The margin is still to be confirmed on the RTL, so this row stays open until the early
-       and workload runs show on-time jobs.
+       Every job of the workload run expects the late flag clear.
      - workload, early
+     - pass
    * - T5
      - A CODEC header for this instance followed by a stray payload word costs the sender two
        credits. If the unit took only the header, one credit would be lost for good, and
@@ -202,6 +227,7 @@ that covers it. The runs and their results are recorded in the run table.
      - Every word from an own header up to the next header takes an entry and a credit, and
        discarded words return their credits.
      - framing
+     - pass
    * - T6
      - The rewrite of ENUMERATE happens before the pass-through register, and the instance
        reads that register. Taking the field from it gives the first instance ID 1 for an
@@ -209,6 +235,7 @@ that covers it. The runs and their results are recorded in the run table.
      - medium
      - The instance takes the field as it arrived at its west pins, before the increment.
      - passthrough, reset
+     - pass
    * - T7
      - ``result_ready`` is low until the edge before a direct word is due, while the previous
        block's best and vector words are queued. They leave first and the direct word comes 2
@@ -217,3 +244,17 @@ that covers it. The runs and their results are recorded in the run table.
      - The fixed offset holds when ``result_ready`` is high at every edge from the command to
        the direct word. A delay caused by ``result_ready`` is not flagged.
      - stall
+     - pass
+   * - U1
+     - The interpolator keeps no patch flops, and each lane reads the window words of every patch
+       row again for each dx column. With jobs 400 cycles apart, block n+1 reads its (0,0)
+       rows from its ``job_start``, while block n's candidate (+2,+2) still reads the banks for
+       16 cycles. A fill word may also target a buffer between two column passes of a block.
+     - high
+     - Block n+1's reads go to the shadow bank, and the active bank takes its first copy only
+       after block n's last beat. A fill word to a buffer that a started job reads was written
+       before the job started or is held until its best word. The reads take 160 of the 400
+       slots of a block in a list-0 buffer and 230 in a list-1 buffer, and end 332 cycles after
+       ``job_start``.
+     - workload, hold, refill
+     - pass

@@ -235,7 +235,7 @@ Block jobs
 A job starts at the first cycle in which all of these hold:
 
 1. at least 400 cycles have passed since the previous job started,
-2. the result queue has room for the job's three words,
+2. the result queue has room for one more block,
 3. every own fill word that arrived before edge c has been written,
 4. every earlier command has been executed.
 
@@ -404,7 +404,9 @@ absolute value, ``sign(x)`` is -1, 0 or +1, and
 12. The difference is ``d(i, j) = src(i, j) - p(i, j)``. Each of the four 4 x 4 sub-blocks
     is transformed by the two-dimensional 4 x 4 Hadamard transform with entries of +1 and -1
     and no normalisation. S is the sum of the absolute coefficients over the four
-    sub-blocks, and ``cost = (S + 1) >> 1``, at most 32,640, which fits 15 bits.
+    sub-blocks, and ``cost = (S + 1) >> 1``, at most 32,640, which fits 15 bits. Every
+    coefficient of a sub-block has the parity of the sum of its 16 differences, so S is always
+    even and the cost equals S/2.
 
 13. Select takes the minimum of (cost, k), compared as a pair, so a tie goes to the lower index.
 
@@ -465,8 +467,8 @@ Vector components are 16-bit two's complement quarter pels. A credit-only word c
   the direct word transfers at edge c + 64. When ``result_ready`` also stays high up to the best
   word, the best word transfers at most 464 cycles after c.
 - A direct word held back by ``result_ready`` keeps its content and carries no late flag.
-- The result queue holds 6 words, two blocks. A job reserves room for its three words when it
-  starts.
+- The result queue holds two blocks besides the output register. A job takes the room for its
+  block when it starts, and the room is freed when the block's best word transfers.
 
 Credits
 =======
@@ -497,8 +499,9 @@ at which it is sampled high.
   same cycle as the reset register, so acceptance follows the pin.
 - Own words that arrived before edge a may or may not have taken effect. Reset discards what is
   left of them in the FIFOs.
-- A result word can still transfer at edge a+1. No word transfers at edges a+2 to b+2. The first
-  word after reset is the credit grant, at edge b+3 or later.
+- A result word can still transfer at edge a+1, because the output register is cleared from
+  the reset register. ``result_valid`` is low at edges a+2 to b+2, and the first word after
+  reset, the credit grant, transfers at edge b+3 or later.
 - Reset can cut the words of a block at any point, also between a best word and its vector
   word. The missing words are never sent.
 - The pass-through registers keep running, so traffic for the other instances is not
@@ -561,10 +564,10 @@ Conflicts and special cases
    * - Block job that arrives early, less than 400 cycles after the previous job started
      - It waits until its start and is late.
    * - ``result_ready`` held low
-     - Words wait in order with ``result_valid`` high and data stable. When the queue has no
-       room for three more words, the next job waits and is late, its holds continue, and the
-       command FIFO backs up until credits stop. No word is lost or reordered, and the
-       pass-through is not affected.
+     - Words wait in order with ``result_valid`` high and data stable. When the queue holds two
+       blocks, the next job waits and is late, its holds continue, and the command FIFO backs
+       up until credits stop. No word is lost or reordered, and the pass-through is not
+       affected.
    * - Reset of this instance with traffic passing to other instances
      - The traffic passes with its normal one-cycle delay. This instance takes no word that
        arrives at edges a to b.

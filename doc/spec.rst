@@ -50,65 +50,87 @@ interpolators breaks the cadence.
 Candidate order
 ---------------
 
-The loop evaluates (0,0) first, because its cost is the direct-mode cost. It then finishes
-dx = 0 (dy = -2, -1, +1, +2) and continues with dx = -2, -1, +1, +2, each with dy = -2 to +2.
-One horizontal filter pass thus serves the five candidates of one dx. Select compares
-(cost, index) pairs, so the order does not change the result.
+The loop evaluates (0,0) first, because its cost is the direct-mode cost, and then the rest of
+the column dx = 0. It continues with dx = -2, -1, +1, +2, each with dy = -2 to +2, so one
+horizontal filter pass serves the five candidates of one dx. Select compares (cost, index)
+pairs, so the order does not change the result.
 
 The first candidate streams through the filters as its rows arrive, two read cycles a row.
-The words that (0,0) needs in its 15 rows are read first, and the rest of the patch follows.
+Each lane reads the 15 rows of (0,0) first and its other rows of the column after them, and
+lane 1 reads its four rows below (0,0) before its four rows above. The two candidates that
+follow (0,0) are therefore the two whose list-1 deltas are not negative, because they need no
+lane-1 row above (0,0).
+
+==========  ======================================
+e(+2)       dy in the column dx = 0, in order
+==========  ======================================
+> 0         0, +1, +2, -1, -2
+<= 0        0, -1, -2, +1, +2
+==========  ======================================
 
 Direct-cost budget
 ------------------
 
 Mode decision takes the direct cost at a fixed offset, so the collocated read, the division
 and the vector products share the D = 64 cycles with the first candidate. The budget is split
-into four segments, each with a fixed latency. The estimate is what we expect the RTL to need.
+into segments of fixed latency. Edges are counted from c, the edge that samples the job's last
+command word.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 12 38
+   :widths: 52 10 12 26
 
    * - step
-     - estimate
+     - cycles
+     - edge
      - segment budget
-   * - west register, command FIFO, decode
+   * - west register, command FIFO, decode, start
      - 3
+     - c+3
      -
-   * - collocated read, table entry
-     - 3
-     -
-   * - division (radix 4, two quotient bits a cycle)
-     - 8
-     -
-   * - scale factor, two vector products, clip
-     - 4
-     - 20 to the start of the candidate loop
-   * - window address
-     - 1
-     -
-   * - 15 patch rows for (0,0), two words each
-     - 30
-     -
-   * - last filter stages
-     - 3
+   * - collocated read, table entry, division (8 digits), scale factor, vector products, clip
+     - 16
+     - c+19
+     - ``job_start`` by c+20
+   * - 30 window reads for the 15 rows of (0,0), loop start 17 cycles after ``job_start``,
+       16 beats, 4 stages to the prediction
+     - 36
+     - c+55
      - 36 to the last beat of (0,0)
    * - average, difference, Hadamard, sum
      - 5
+     - c+60
      - 5 to the cost of (0,0)
-   * - select, result queue, south register
-     - 2
-     - 3 to the transfer of the direct word
-   * - total
-     - 59
-     - 64
+   * - select
+     - 1
+     - c+61
+     -
+   * - ``direct_due``, output register, transfer
+     - 3
+     - c+64
+     - exactly 64
 
-The direct word is padded to the fixed offset, which leaves 5 cycles of margin in the estimate.
-The cost of the last candidate arrives at most 20 + 36 + 384 + 5 = 445 cycles after the command, and
-the two-stage compare, the queue and the south register add a few cycles. The best word thus
-leaves about 450 cycles after the command, inside the 464-cycle bound, and its vector word
-follows. When jobs come 400 cycles apart this is about 14 cycles ahead of the next job's direct
-word, so the two never compete for the port.
+The direct cost is ready one cycle before ``direct_due``, which is the margin of the budget.
+The last candidate's cost arrives at c+444, select marks the best index one edge later, the
+refined vectors take two more edges, and the best word transfers at c+449, inside the 464-cycle
+bound. Its vector word follows at c+450. When jobs come 400 cycles apart this is 14 cycles ahead
+of the next job's direct word, so the two never compete for the port.
+
+Result queue
+------------
+
+``dmr_result`` keeps two block contexts and the output register. A context holds the block's
+position, flags, direct cost, best index and cost and its two vectors, which are refined in
+place when the best index arrives. Each word is formed from the context as it is loaded into
+the output register.
+
+- A job starts only when a context is free, and takes it at ``job_start``.
+- A context is freed at the edge at which its best word transfers, because its vector word is
+  loaded into the output register at that edge.
+- ``direct_due`` comes from the job control at a fixed offset from the start. The direct word
+  is loaded at the edge that samples ``direct_due`` (c+63) and transfers at the next one (c+64).
+  It does so when ``result_ready`` is high at both edges and the previous block's vector word
+  has already left.
 
 Scaling and candidates
 ======================
@@ -131,25 +153,46 @@ a no-scaling flag and the ratio ``q = floor(16384/|tb|)``.
 Patches and filter banks
 ------------------------
 
-List-0 candidates span two integer positions in each direction, so lane 0 keeps a 16 x 16
+List-0 candidates span two integer positions in each direction, so lane 0 works on a 16 x 16
 integer patch (8 pixels, 7 filter taps, 1 pixel of delta). List-1 copies are exact up to
-16 quarter pels either way, which covers distance ratios up to 8. Lane 1 therefore keeps a
-23 x 23 patch. Both lanes are one module, ``dmr_interp_lane``, with the patch size as a
-parameter.
+16 quarter pels either way, which covers distance ratios up to 8, so lane 1 works on a
+23 x 23 patch. Both lanes are one module, ``dmr_interp_lane``, with the number of patch rows
+as a parameter.
 
-Each lane writes a horizontal pass into one of two filter banks (16 or 23 rows, 8 columns)
-while the other bank feeds the vertical filters. Every bank entry holds the 16-bit horizontally
-filtered sample and the 8-bit integer sample that the vertical filter of that fraction needs.
-H.264 quarter positions average two samples and some of them need the vertical half-pel of an
-integer column. Keeping that integer sample in the bank means the vertical filters never read
-the patch, so the next block can stream its (0,0) rows into the patch while the last
-candidates of the current block still run.
+The patch is not stored. For every dx column, each lane reads again the two window words of
+every patch row that hold the 15 pixels of that column's horizontal taps. The horizontal pass
+writes the filtered row into the lane's shadow bank, and the active bank, which feeds the
+vertical filters, copies the shadow bank at the start of every column. From the start of
+(0,0), the copy is made in every cycle until the last row of the column dx = 0 is written.
+
+- A bank has 16 or 23 rows of 8 entries. Every entry holds the 16-bit horizontal sum and the
+  8-bit integer sample.
+- H.264 quarter positions average two samples, and some of them need the vertical half-pel of
+  an integer column. The integer sample in the bank serves them, so the vertical filters need
+  nothing but the active bank.
+- The next block's reads fill the shadow bank while the current block's last candidates still
+  run from the active bank, which takes its first copy only after their last beat.
 
 Window reads
 ------------
 
-Lane 0 reads 16 rows of two words and lane 1 at most 23 rows of three words, 69 reads, which is
-17% of the 400 read slots of its SRAM. The remaining slots are free for fill writes.
+Each lane reads two words a patch row for every dx column, at fixed offsets in cycles from
+``job_start`` (the ``job_start`` cycle is 0).
+
+=========  ===================  ===================
+column     lane 0 (16 rows)     lane 1 (23 rows)
+=========  ===================  ===================
+dx = 0     0 to 31              0 to 45
+dx = -2    47 to 78             47 to 92
+dx = -1    127 to 158           127 to 172
+dx = +1    207 to 238           207 to 252
+dx = +2    287 to 318           287 to 332
+reads      160                  230
+=========  ===================  ===================
+
+A block thus reads its list-0 buffer in 160 and its list-1 buffer in 230 of its 400 cycles, and
+its reads end before the next job can start. Fill writes never wait for these reads, because
+the start and hold rules keep every fill word away from a buffer while a started job reads it.
 
 Units
 =====
@@ -165,12 +208,12 @@ module                                  function
 ``dmr_fill``                            fill FIFO, writes to the SRAMs and source slots, hold rule
 ``dmr_colloc``                          collocated read, job division, scale factor, vectors, clip, list-1 copies
 ``dmr_divider``                         radix-4 divider, 8 cycles a division (used twice)
-``dmr_window``                          patch addresses, window flags, patch row reads
+``dmr_window``                          window flags, read sequence of both references
 ``dmr_interp``                          two lanes, the candidate sequence, prediction stream
-``dmr_interp_lane``                     patch, filter banks, H.264 and AVS2 filters, L pixels a cycle
+``dmr_interp_lane``                     row alignment, shadow and active banks, both codecs' filters
 ``dmr_satd``                            source slots, average, difference, 4x4 Hadamard, rounded half-sum
 ``dmr_select``                          direct cost, running minimum, ties to the lower index
-``dmr_result``                          result queue, credits, result and credit words, valid/ready
+``dmr_result``                          block contexts, output register, credits, valid/ready
 ``dmr_sram_256x128``                    wrapper of ``fakeram_256x128``
 ``dmr_sram_256x64``                     wrapper of ``fakeram_256x64``
 ``dmr_clock_gate``                      wrapper of ``ICGx1_ASAP7_75t_L``
@@ -228,10 +271,10 @@ Clocks, reset and modes
   and a margin.
 - The pass-through registers of ``dmr_chain`` have no reset and are never gated, so a
   neighbour's traffic keeps flowing while one instance is reset. Datapath registers without a
-  functional need for reset (patches, banks, pipeline data) have none. Every control register
-  has one.
-- Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``dmr_clock_gate``, on the patches, filter
-  banks, source slots and configuration registers. Their test enable is ``scan_enable``.
+  functional need for reset (banks, pipeline data) have none. Every control register has one.
+- Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``dmr_clock_gate``, 163 in all: 121 on the
+  row registers and bank rows of the lanes, 34 on the configuration registers and 8 on the
+  source slot words. Their test enable is ``scan_enable``.
 - Every flop is swapped to a scan flop after floorplan and stitched by location into eight
   chains after global placement. ASAP7 scan flops have only QN, so chains invert, and the shift
   simulation accounts for the parity of each chain.
@@ -272,25 +315,31 @@ about one point when spread over a row of 120 macroblocks.
 Flops and cells
 ---------------
 
-================================================  ===================  ======
-group                                             size                 flops
-================================================  ===================  ======
-lane 0 patch                                      16 x 16 x 8          2,048
-lane 1 patch                                      23 x 23 x 8          4,232
-lane 0 filter banks                               2 x 16 x 8 x 16      4,096
-lane 1 filter banks                               2 x 23 x 8 x 16      5,888
-lane 0 integer samples in the banks               2 x 16 x 8 x 8       2,048
-lane 1 integer samples in the banks               2 x 23 x 8 x 8       2,944
-source slots                                      2 x 64 x 8           1,024
-FIFOs, configuration, result queue, pipeline      estimate             3,700
-total                                                                  25,980
-================================================  ===================  ======
+=================================================  =====================  ======
+group                                              size                   flops
+=================================================  =====================  ======
+lane 0 shadow and active banks                     2 x 16 x 8 x (16 + 8)  6,144
+lane 1 shadow and active banks                     2 x 23 x 8 x (16 + 8)  8,832
+lane row alignment and filter pipelines            2 x 1,936              3,872
+source slots                                       2 x 64 x 8             1,024
+command and fill FIFOs, configuration                                     2,842
+front end                                                                 1,084
+SATD and select                                                           680
+window sequence, result contexts, chain, control                          868
+total                                                                     25,346
+=================================================  =====================  ======
 
-We estimate 32,000 other cells. The total of about 58,000 cells is above the 50,000 of the first
-estimate, mainly because of the integer samples in the banks. With scan flops at 0.3645 um2
-(``SDFHx1``) and other cells at about 0.09 um2, the cells take 9,470 + 2,880 = 12,350 um2. The
-eight scan chains hold about 3,250 flops each. Tap and end cells (about 6,000 at 0.03 um2,
-180 um2 in all) are left out.
+We counted these flops by elaborating the current RTL in Yosys, before technology mapping.
+
+The first trial synthesis, of an earlier RTL, gave 127,447 cells, of them 22,549 flops and 163
+clock gates, which makes eight scan chains of about 2,800 flops. The RTL has changed since, and
+the flow's run record gives the current count. The cell count is well above the requirements'
+estimate of about 50,000 cells, for two reasons:
+
+- Each of the two lanes carries the filters of both codecs, and its vertical filters are 8 taps
+  wide at 4 pixels a cycle, fed by a row select over 16 or 23 bank rows.
+- ASAP7 has no MUX2 cell, so each of the many 2:1 selects (bank rows, taps, coefficient sets,
+  row alignment) is built from AND-OR gates and inverters.
 
 Floorplan
 =========
@@ -301,7 +350,7 @@ follows from the 54% starting utilization, counting cells and macros over the co
 ======================================================  ==========
 item                                                    area (um2)
 ======================================================  ==========
-cells (estimate above)                                  12,350
+cells (early estimate)                                  12,350
 4 x fakeram_256x128 (16.72 x 84 um)                     5,618
 2 x fakeram_256x64 (16.72 x 42 um)                      1,404
 total                                                   19,372
@@ -309,9 +358,11 @@ core at 54%                                             35,874
 ======================================================  ==========
 
 The core is therefore about 134 x 268 um. The die keeps the 2:1 ratio, so its north and south
-margins are twice its west and east margins. These figures rest on the cell estimate, and the
-first synthesis replaces them. The outline joins the specification's limits as a die-area goal at RTL
-freeze.
+margins are twice its west and east margins. These figures rest on an early estimate of 58,000
+cells (9,470 um2 of scan flops at 0.3645 um2 and 2,880 um2 of other cells at about 0.09 um2,
+tap and end cells left out). The first trial synthesis has more than twice as many cells, so
+the outline must be derived again from the synthesized area. It joins the specification's
+limits as a die-area goal at RTL freeze.
 
 - The list-0 SRAMs stand in a column flush with the west core edge, pins facing east (MY).
   From the south they are ``u_colloc_buf0``, ``u_window_ref0_buf0`` and
@@ -321,9 +372,9 @@ freeze.
 - The keep-out is 20 x 20 um at the northeast corner. It is a hard placement blockage with no
   rows and no M1 to M4 shapes, rails included. M5 to M7 may cross it.
 - The lanes sit over the 172 um height of the window SRAMs, lane 0 east of the list-0 column
-  and lane 1 west of the list-1 column. Lane 1 holds 13,064 of the 21,256 lane flops. At a
-  local density of about 65% it needs about 43 um of width and lane 0 about 27 um, which
-  leaves about 30 um of the 100 um between the columns for SATD, select and the source slots.
+  and lane 1 west of the list-1 column. Lane 1 holds 10,768 flops and lane 0 8,080, three
+  quarters of all flops, so the lanes take most of the width between the columns. SATD, select
+  and the source slots sit between the two lanes.
 - The front end and result logic sit in the south, between the collocated buffers and above
   the result pins.
 - The bus pins (176 on each long edge) are on M6, in one band on each edge below the top 20 um.
@@ -367,8 +418,8 @@ after the 5% late derate                               about 775
 
 A read path starts at the SRAM's clock-to-output of 218 ps, taken as 240 ps because the kit
 gives only a typical view (10% added). That leaves about 615 ps for logic after the derate. The
-8-tap filters, the Hadamard stages, the vector products and the 20-bit (cost, index) compare
-take two stages each. One divider iteration (two subtract-and-select steps) fits a cycle.
+8-tap filters and the vector products take two stages each, and the 20-bit (cost, index)
+compare takes one. One radix-4 divider step, with its three compares in parallel, fits a cycle.
 
 Ports
 -----
@@ -402,10 +453,11 @@ L = 8 for three reasons:
 - The streamed (0,0) reads two words a row, so it needs 16 cycles for 8 cycles of work at
   L = 8. A block would hold the filters for 16 + 24 x 8 = 208 cycles against 200. Meeting the
   cadence needs vertical filters that alternate between two blocks and two SATD accumulators.
+  Lane 1 would also need 46 window reads for a column of five candidates that lasts 40 cycles.
 - A row of four at 200 cycles a block needs 274 words per 200 cycles, 137% of the fill bus, so
   the bus would cap the row at about 274 cycles a block, not 200.
-- The filter and SATD datapaths double, on top of a cell count that is already above the first
-  estimate.
+- The filter and SATD datapaths double, on top of a cell count that is already well above the
+  requirements' estimate.
 
 Limits of the unit
 ==================
