@@ -72,14 +72,10 @@ module dmr_colloc (
 
   logic        dist1_negative;
   logic [7:0]  dist1_magnitude;
-  logic [13:0] col_x_magnitude;
-  logic [13:0] col_y_magnitude;
 
   always_ff @(posedge clk) begin
     dist1_negative <= front_dist1[7];
     dist1_magnitude <= front_dist1[7] ? 8'd0 - front_dist1 : front_dist1;
-    col_x_magnitude <= col_x[13] ? 14'd0 - col_x : col_x;
-    col_y_magnitude <= col_y[13] ? 14'd0 - col_y : col_y;
   end
 
   // DIVISION
@@ -110,7 +106,11 @@ module dmr_colloc (
   logic [21:0] dist1_product;
   logic [21:0] delta_ratio;
 
-  function automatic logic [21:0] digit_multiple(input logic [1:0] digit, input logic [7:0] value, input logic [9:0] triple);
+  function automatic logic [21:0] digit_multiple(
+    input logic [1:0] digit,
+    input logic [7:0] value,
+    input logic [9:0] triple  // 3 * value
+  );
     case (digit)
       2'd0:    digit_multiple = 22'd0;
       2'd1:    digit_multiple = {14'd0, value};
@@ -195,6 +195,8 @@ module dmr_colloc (
   // VECTOR PRODUCTS
   // Each of the four 14 x 22 products is split into four partial products of at most six
   // factor bits, which are summed over the next two stages.
+  logic [13:0] col_x_magnitude;
+  logic [13:0] col_y_magnitude;
   logic [13:0] product_m [4];    // list-0 x, list-0 y, list-1 x, list-1 y
   logic [21:0] product_k [4];
   logic [19:0] partial0 [4];
@@ -203,6 +205,11 @@ module dmr_colloc (
   logic [17:0] partial3 [4];
   logic        l0x_negative;
   logic        l0y_negative;
+
+  always_ff @(posedge clk) begin
+    col_x_magnitude <= col_x[13] ? 14'd0 - col_x : col_x;
+    col_y_magnitude <= col_y[13] ? 14'd0 - col_y : col_y;
+  end
 
   assign product_m[0] = col_x_magnitude;
   assign product_m[1] = col_y_magnitude;
