@@ -439,13 +439,15 @@ distance and table update with a swap between jobs 19 and 20. Every job expects 
 def case_codecs():
     s = Stimulus("codecs", 0, 202, """
 Scaling in both codecs. The list-1 delta ratio dist1 / tb takes 1/3, 1, 2, 3, 7, 8 and 9
-(9 saturates and sets the flag), plus 5/2 and negative distances. Table entries with td = 0,
-td = 1, tb = 0 and the no-scaling flag (long-term reference) give the copy and the edge
-cases of the scale factor. Each picture is a codec, distance and table update followed by a
-swap, at least 300 cycles ahead of its first job. Jobs are 400 cycles apart. Last, both
-references are filled with rows that alternate between two values, so that every vertical
-half-sample sum lies exactly half way between two outputs, and four blocks with both vectors
-at a vertical half-sample position check the rounding at that tie in both codecs.
+(9 saturates and sets the flag), plus 5/2 and negative distances. At -16 the one-step delta
+saturates as well, so the second dx = 0 candidate reaches the bottom row of the lane-1 patch
+while the dx = 0 column is still being read. Table entries with td = 0, td = 1, tb = 0 and
+the no-scaling flag (long-term reference) give the copy and the edge cases of the scale
+factor. Each picture is a codec, distance and table update followed by a swap, at least 300
+cycles ahead of its first job. Jobs are 400 cycles apart. Last, both references are filled
+with rows that alternate between two values, so that every vertical half-sample sum lies
+exactly half way between two outputs, and four blocks with both vectors at a vertical
+half-sample position check the rounding at that tie in both codecs.
 """)
     rng = s.rng
     pixels = [picture(21), picture(22), picture(23), picture(24)]
@@ -471,6 +473,7 @@ at a vertical half-sample position check the rounding at that tie in both codecs
             (codec, 9, {0: (1, 10, 0), 1: (3, 12, 0)}, [0, 1]),
             (codec, 5, {0: (2, 3, 0), 1: (-2, -4, 0)}, [0, 1]),
             (codec, -3, {0: (-1, -4, 0), 3: (0, 0, 1)}, [0, 3]),
+            (codec, -16, {0: (1, 17, 0)}, [0]),
         ]
     slot = 0
     c = s.cycle + 400
