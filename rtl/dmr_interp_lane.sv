@@ -216,14 +216,17 @@ module dmr_interp_lane #(
 
   assign half_pixels = row_pixels[87:0];
 
-  // The first stage leaves each half filter in carry-save form.
-  logic [3:0][3:0][15:0] horizontal_partial;   // low sum, low carry, high sum, high carry
+  // The first stage leaves each filter as one carry-save pair, so the bank write after the
+  // register is a single add ahead of its fanout to every bank row.
+  logic [3:0][1:0][15:0] horizontal_partial;   // sum, carry
   logic [3:0][7:0]       horizontal_sample;
 
   for (genvar i = 0; i < 4; i++) begin : g_horizontal
     logic [7:0][23:0] window;
     logic [1:0][23:0] low;
     logic [1:0][23:0] high;
+    logic [1:0][23:0] merged;
+    logic [1:0][23:0] pair;
 
     for (genvar k = 0; k < 8; k++) begin : g_tap
       assign window[k] = {16'd0, half_pixels[i + k]};
@@ -231,11 +234,13 @@ module dmr_interp_lane #(
 
     assign low  = compress(half_operands(window[3:0], row_set, 0, half_correction(row_set)));
     assign high = compress(half_operands(window[7:4], row_set, 4, half_correction(row_set)));
-    assign horizontal_partial[i] = {high[1][15:0], high[0][15:0], low[1][15:0], low[0][15:0]};
+    assign merged = full_add(low[0], low[1], high[0]);
+    assign pair   = full_add(merged[0], merged[1], high[1]);
+    assign horizontal_partial[i] = {pair[1][15:0], pair[0][15:0]};
     assign horizontal_sample[i]  = (row_fraction == 2'd3) ? half_pixels[i + 4] : half_pixels[i + 3];
   end
 
-  logic [3:0][3:0][15:0] h_partial;
+  logic [3:0][1:0][15:0] h_partial;
   logic [3:0][7:0]       h_sample;
   logic [4:0]            h_row;
   logic                  h_half;
@@ -265,7 +270,7 @@ module dmr_interp_lane #(
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
     assign h_entry[i] = {h_sample[i],
-                         h_partial[i][0] + h_partial[i][1] + h_partial[i][2] + h_partial[i][3]};
+                         h_partial[i][0] + h_partial[i][1]};
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_bank_row
