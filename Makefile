@@ -10,7 +10,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 
-.PHONY: all test model-test cases cases-check bench lint signoff-ci early signoff clean
+.PHONY: all test model-test cases cases-check bench lint signoff-ci early clean
 
 all: test
 
@@ -54,7 +54,10 @@ lint:
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/dmr.toml --only lock,design,bench
+	signoff run signoff/dmr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+early:
+	signoff run signoff/dmr.toml --early build/flow/results/asap7/dmr/ci/3_place.odb --out build/signoff/early
 
 -include flow.mk
 include checks.mk

@@ -1,0 +1,45 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+
+# The platform assigns DONT_USE_CELLS itself, so the whole list goes on the command line.
+# DFFHQx4 has no scan twin, so every flop must come out of synthesis as DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place cts route final place-check check-floorplan ci-place
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+place-check: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+# CI runs its own variant without timing-driven global placement, which takes most of
+# the half hour of a full placement and changes none of the checks.
+CI_FLOW = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+
+ci-place:
+	$(CI_FLOW) place
+	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl
+	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl

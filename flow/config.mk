@@ -1,0 +1,56 @@
+DMR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = dmr
+export DESIGN_NICKNAME = dmr
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# SYNTHESIS
+DMR_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DMR_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(DMR_ROOT)/,$(DMR_RTL))
+export SDC_FILE = $(DMR_ROOT)/constraints/dmr_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ANALYSIS CORNERS
+# The SRAMs have one typical view, which serves at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export DIE_AREA = 0 0 157.14 314.28
+export CORE_AREA = 1.08 1.08 156.06 313.2
+export POST_FLOORPLAN_TCL = $(DMR_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DMR_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(DMR_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(DMR_ROOT)/flow/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DMR_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DMR_ROOT)/flow/supply_connect.tcl
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(DMR_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(DMR_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export DMR_SDC = $(SDC_FILE)
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,120 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains 8
+set band [expr {round(5.4 * $dbu)}]
+
+# True for a flop whose D comes straight from an input port, or through its port buffer.
+proc fed_by_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# CHAIN ORDER
+# Flops are ordered as a snake over 5.4 um bands and cut into equal runs, so that
+# each chain covers one compact stretch of the die.
+set keyed {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+set flops {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  lappend flops [lindex $entry 2]
+}
+if {[llength $flops] < $chains} {
+  utl::error FLW 131 "[llength $flops] scan flops for $chains chains"
+}
+
+# STITCH
+# SDFH has only QN, so every chain inverts at each stage.
+set total [llength $flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set members [lrange $flops $first $last]
+
+  # A chain never ends on the first register behind a port.
+  set tail [expr {[llength $members] - 1}]
+  for {set i $tail} {$i >= 0 && [fed_by_port [lindex $members $i]]} {incr i -1} {}
+  if {$i < 0} {
+    utl::error FLW 132 "chain $chain holds only port registers"
+  }
+  if {$i != $tail} {
+    set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach inst $members {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+  }
+
+  # The scan output was tied low in the netlist: move it, or its port buffer, onto the chain.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$scan_out getNet]
+  set rewired 0
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} { $input connect $net }
+        }
+        set rewired 1
+      }
+    }
+  }
+  if {!$rewired} {
+    $scan_out disconnect
+    $scan_out connect $net
+  }
+  utl::info FLW 133 "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+}
+
+# TIE CLEANUP
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  if {!$loads} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets { odb::dbNet_destroy $net }
+  }
+}
