@@ -1,0 +1,59 @@
+Runs
+====
+
+Every run below was made with ORFS on 8 threads (6 for the runs marked), from the commit named.
+WNS and TNS are setup at SS with ideal clocks before the tree; hold is at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - std cell area (um2)
+     - record
+   * - trial synthesis
+     - 00:38 snapshot
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,906
+     - 01_trial_synthesis.rst
+   * - first placement, scan_enable single cycle
+     - 00:38 snapshot
+     - placement
+     - -182
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 03_placement.rst
+   * - placement
+     - 2d44944
+     - placement
+     - -61.8
+     - -10.86
+     - -2.8
+     - 0
+     - 
+     - 19,640
+     - 03_placement.rst
+   * - clock tree
+     - 2d44944
+     - clock tree, failed in hold repair
+     - -14.1
+     - 
+     - failed
+     - 
+     - 
+     - 
+     - 04_clock_tree.rst
