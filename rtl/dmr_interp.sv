@@ -266,7 +266,6 @@ module dmr_interp #(
   logic       copy_enable;
   logic [3:0] select0_start;
   logic [3:0] select1_start;
-  logic       select_half;
   logic [4:0] select0_set;
   logic [4:0] select1_set;
   logic [1:0] select0_fraction_x;
@@ -295,7 +294,6 @@ module dmr_interp #(
   always_ff @(posedge clk) begin
     select0_start        <= {1'b0, beat[3:1]} + offset0;
     select1_start        <= {1'b0, beat[3:1]} + offset1;
-    select_half          <= beat[0];
     select0_set          <= codec ? 5'(1) << sum0_y[1:0] : 5'b10000;
     select1_set          <= codec ? 5'(1) << sum1_y[1:0] : 5'b10000;
     select0_fraction_x   <= sum0_x;
@@ -338,7 +336,7 @@ module dmr_interp #(
     .fetch_codec       (fetch_codec),
     .copy_enable       (copy_enable),
     .select_start      (select0_start),
-    .select_half       (select_half),
+    .half_select       (beat[0]),
     .filter_set        (filter0_set),
     .filter_fraction_x (filter0_fraction_x),
     .filter_fraction_y (filter0_fraction_y),
@@ -363,7 +361,7 @@ module dmr_interp #(
     .fetch_codec       (fetch_codec),
     .copy_enable       (copy_enable),
     .select_start      (select1_start),
-    .select_half       (select_half),
+    .half_select       (beat[0]),
     .filter_set        (filter1_set),
     .filter_fraction_x (filter1_fraction_x),
     .filter_fraction_y (filter1_fraction_y),

@@ -17,7 +17,7 @@ module dmr_interp_lane #(
   input  logic         copy_enable,
 
   input  logic [3:0]   select_start,       // first bank row of the vertical taps
-  input  logic         select_half,
+  input  logic         half_select,        // registered in every bank row
   input  logic [4:0]   filter_set,         // one-hot coefficient set
   input  logic [1:0]   filter_fraction_x,
   input  logic [1:0]   filter_fraction_y,
@@ -322,8 +322,16 @@ module dmr_interp_lane #(
   logic [95:0] shift_by_2 [9];
   logic [95:0] shift_by_1 [8];
 
+  // Each bank row keeps its own copy of the half select, because one register driving the
+  // selects of every row missed setup by its buffer tree alone.
   for (genvar r = 0; r < ROWS; r++) begin : g_half_row
-    assign half_rows[r] = select_half ? active_bank[r][7:4] : active_bank[r][3:0];
+    (* keep *) logic row_half;
+
+    always_ff @(posedge clk) begin
+      row_half <= half_select;
+    end
+
+    assign half_rows[r] = row_half ? active_bank[r][7:4] : active_bank[r][3:0];
   end
 
   // The start never exceeds ROWS - 8, so rows beyond the bank are never selected.

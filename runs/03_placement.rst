@@ -48,10 +48,16 @@ is a single add. The schedule and the results are unchanged (all twelve bench ru
      - after (01c9552)
    * - cells after synthesis
      - 126,489
-     - see the run table
+     - 125,579
+   * - flops after synthesis
+     - 24,682
+     - 24,442
+   * - design area, placed
+     - 26,662 um2
+     - 25,864 um2
    * - WNS / TNS at SS, placed
      - -61.8 ps / -10.86 ns
-     - see the run table
+     - -47.9 ps / -1.23 ns
    * - global route overflow
      - 0
      - not run
@@ -62,3 +68,16 @@ M3 43%). ``place-check`` and ``check-floorplan`` were clean, and
 ``signoff run signoff/dmr.toml --early`` on ``3_place.odb`` passed lock, placement, sdc,
 constrained and exceptions (SIGNOFF PARTIAL). The CI variant (``ci-place``, global placement
 not timing-driven) ran clean in 23 minutes including synthesis.
+
+The second run (01c9552, ``build/flow_fix``, 6 threads) reached -47.9 ps, 0.8 ps short of
+the 5% aim of -47.15 ps. Its worst path is now the half select of the filter banks: one
+register, ``u_interp.select_half``, drives the left/right select of every bank row of both
+lanes (about 3,700 mux inputs), and its buffer tree alone takes about 540 ps::
+
+   u_interp.select_half$_DFF_P_/CLK                                     0.0
+   place13671/Y (BUFx2_ASAP7_75t_L, 35 loads)                         667.2
+   u_interp.u_lane1.g_column[0].inner[21]$_DFF_P_/D                   938.7
+   slack (VIOLATED)                                                   -47.9
+
+The next change registers the select in every bank row (commit after 01c9552), so each copy
+drives only its own row's 96 mux inputs.

@@ -57,3 +57,13 @@ WNS and TNS are setup at SS with ideal clocks before the tree; hold is at FF.
      - 
      - 
      - 04_clock_tree.rst
+   * - placement, lane fix (6 threads)
+     - 01c9552
+     - placement
+     - -47.9
+     - -1.23
+     - 
+     - 
+     - 
+     - 18,842
+     - 03_placement.rst
