@@ -325,8 +325,9 @@ module dmr_interp_lane #(
   // Each bank row keeps its own copy of the half select, because one register driving the
   // selects of every row missed setup by its buffer tree alone.
   for (genvar r = 0; r < ROWS; r++) begin : g_half_row
-    (* keep *) logic row_half;
+    logic row_half;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       row_half <= half_select;
     end
