@@ -7,9 +7,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dmr_model import (  # noqa: E402
-    AVS2, CADENCE, H264, ModelError, RESET_MARKER, Instance, Job, codec_word,
+    AVS2, CADENCE, H264, ModelError, RESET_MARKER, Instance, Job, bipred, codec_word,
     colloc_entry, colloc_half, distance_word, enumerate_word, expected_words, header,
-    job_words, swap_word, table_word, window_word,
+    job_words, predict, swap_word, table_word, window_word,
 )
 
 KIND_FILL = 0x01
@@ -448,6 +448,10 @@ cycles ahead of its first job. Jobs are 400 cycles apart. Last, both references 
 with rows that alternate between two values, so that every vertical half-sample sum lies
 exactly half way between two outputs, and four blocks with both vectors at a vertical
 half-sample position check the rounding at that tie in both codecs.
+A final H.264 block at a ratio of 8 takes as its source the prediction of candidate
+(0, +2), whose list-1 copy moves up four pixels into the top rows of the lane-1 patch. The
+list-1 integer sample under pixel (6, 0) is odd and the bi-prediction sum there is odd, so
+its lowest bit decides the best cost of 0.
 """)
     rng = s.rng
     pixels = [picture(21), picture(22), picture(23), picture(24)]
@@ -513,6 +517,44 @@ half-sample position check the rounding at that tie in both codecs.
             if (result.mv0[1] & 3, result.mv1[1] & 3) != (2, 2):
                 raise ModelError("codecs: the tie blocks need both vectors at a vertical half sample")
             c += CADENCE
+
+    s.drain(gap=200)
+
+    # Top rows of the lane-1 patch. With tb = 1, td = 2 and mvCol = 0 both vectors are 0, and
+    # candidate (0, +2) reads list 0 at (0, 2) and list 1 at (0, -16). Patch row 3 then holds
+    # the integer samples of its first row. The list-1 sample under pixel (6, 0) is forced
+    # odd, and the block is chosen where the list-0 sample there is even.
+    top_candidate = 22
+    texture0 = picture(25)
+    texture1 = picture(26)
+    memory0 = bytes(texture0(x, y) for y in range(64) for x in range(64))
+    by = 3
+    for bx in range(1, 7):
+        if predict(H264, memory0, bx, by, (0, 2))[6] % 2 == 0:
+            break
+    else:
+        raise ModelError("codecs: no block with an even list-0 sample at pixel (6, 0)")
+    odd_pixel = (8 * bx + 6, 8 * by - 4)
+
+    def texture1_odd(x, y):
+        value = texture1(x, y)
+        return value | 1 if (x, y) == odd_pixel else value
+
+    memory1 = bytes(texture1_odd(x, y) for y in range(64) for x in range(64))
+    source = bipred(predict(H264, memory0, bx, by, (0, 2)),
+                    predict(H264, memory1, bx, by, (0, -16)))
+
+    s.fill_window(0, texture0, (0, 0))
+    s.fill_window(2, texture1_odd, (0, 0))
+    s.fill_colloc(0, bx, (0, 0, 0), (0, 0, 0))
+    s.fill_slot(0, source)
+    s.configure(H264, 8, {0: (1, 2, 0)})
+    c = s.cycle + 400
+    result = s.job_at(c, Job(block_x=bx, block_y=by, colloc_buffer=0, slot=0))
+    if (result.best_index, result.best_cost, result.v1) != (top_candidate, 0, (0, -16)):
+        raise ModelError("codecs: the top-row block must select candidate (0, +2) at cost 0")
+    if sorted(result.costs)[1] == 0:
+        raise ModelError("codecs: the top-row block needs a single candidate at cost 0")
 
     s.drain(gap=200)
     s.finish()
