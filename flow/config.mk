@@ -48,7 +48,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(DMR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DMR_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# A shift path from QN to the next SI has no logic, and at FF it clears hold by only
+# 15 to 20 ps less the local skew. A 15 ps margin put a buffer on nearly every chain
+# link, so the margin covers only the few ps between estimated and extracted wires.
+export HOLD_SLACK_MARGIN = 5
 export DMR_SDC = $(SDC_FILE)
 
 # ROUTING

@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
-set band [expr {round(5.4 * $dbu)}]
 
 # True for a flop whose D comes straight from an input port, or through its port buffer.
 proc fed_by_port {inst} {
@@ -31,19 +30,56 @@ proc output_net {inst} {
   return $net
 }
 
-# CHAIN ORDER
-# Flops are ordered as a snake over 5.4 um bands and cut into equal runs, so that
-# each chain covers one compact stretch of the die.
-set keyed {}
+# Items of a list of {x y item}, in snake order over bands of the given height.
+proc snake_order {entries band} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y item
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+  }
+  set items {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend items [lindex $entry 2]
+  }
+  return $items
+}
+
+# CLOCK GATE GROUPS
+set groups {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set gate ""
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [[$iterm getInst] getName] }
+    }
+  }
   lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  dict lappend groups $gate [list $x $y $inst]
+}
+
+# CHAIN ORDER
+# A shift path between two gated branches sees their whole skew and has no logic to
+# absorb it, so the flops of one gate stay consecutive. Groups follow a snake over
+# 5.4 um bands by their centres, and the flops inside a group follow the same snake.
+# The chains are then cut into equal runs.
+set band [expr {5.4 * $dbu}]
+set centres {}
+dict for {gate members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 0]}]
+    set sum_y [expr {$sum_y + [lindex $member 1]}]
+  }
+  set count [llength $members]
+  lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
 }
 set flops {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend flops [lindex $entry 2]
+foreach gate [snake_order $centres $band] {
+  lappend flops {*}[snake_order [dict get $groups $gate] $band]
 }
 if {[llength $flops] < $chains} {
   utl::error FLW 131 "[llength $flops] scan flops for $chains chains"

@@ -19,6 +19,54 @@ about 25,000 Q-to-SI shift paths failed hold by up to the skew. With a hold marg
 on each of them, repair ran out of buffers. Setup had reached -14.1 ps at SS before it
 stopped.
 
-The fix is in the tree and in the chain order, not in the RTL: chains that keep the flops of
-one clock gate together, a tree that balances gated and free sinks, and a hold margin of a
-few picoseconds. Nothing after this stage has run yet, so the design is not routed.
+Reading the tree of that run showed that the branches were already balanced at the flops:
+over flops and SRAM clock pins the latency was 368 to 447 ps at SS, about 79 ps of skew.
+The 269 ps compared the flops with the clock gates' own clock pins, which sit about 200 ps
+earlier by design. The chain order was the main cause. The snake order made about 10,000
+links cross from one gate's branch to another, and a QN-to-SI link with no logic clears hold
+at FF by only 15 to 20 ps less the skew. Before repair at FF there were 8,774 failing links
+between two gates, 1,252 between gated and free flops and 81 within one gate. The 15 ps
+margin then made nearly every link need a buffer.
+
+Fix (second attempt, on the placement of 01c9552 in ``build/flow_cts``):
+
+- ``flow/scan_stitch.tcl`` groups the flops by the clock gate that drives them (free flops
+  are one group), orders the groups by their centres in the same 5.4 um snake, and cuts the
+  result into eight equal chains. Only group boundaries now see gate-to-gate skew.
+- ``HOLD_SLACK_MARGIN`` is 5 ps instead of 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first attempt
+     - second attempt
+   * - stage result
+     - RSZ-0060, failed
+     - completed in 6:40
+   * - hold buffers
+     - 26,733, hold still -36.7 ps
+     - 1,969
+   * - setup at SS after repair (WNS / TNS)
+     - -14.1 ps / -223 ps
+     - -0.02 ps (one clock-gate enable)
+   * - hold at FF / SS after repair
+     - not reached
+     - +4.2 / +10.1 ps
+   * - insertion / skew at SS, M5 wire estimate
+     - 447 / 79 ps
+     - 430 / 60 ps
+   * - ``check-clock`` at SS, platform wire values, no SPEF
+     - not run
+     - 499.5 / 92.3 ps, FAIL
+   * - ``check-clock`` at FF
+     - not run
+     - 350.8 / 81.1 ps, FAIL
+
+The chains' wire grew from 106,062 to 283,131 um (total estimated wire +32%), which global
+routing at 20% usage can take. Insertion is set by the tree of the 7,200 free flops, which
+are spread over the whole die (nine buffer levels), and the builder pads the gated branches
+to match it. Cloning the bank-row gates beside their flops cut insertion only from 426 to
+416 ps and was not kept. Reaching 350 ps needs the plan's designed centre trunk, built with
+``-clk_nets``, and a clock layer range in global routing so that the routed wires match the
+M5 estimate. Both are open.

@@ -67,3 +67,13 @@ WNS and TNS are setup at SS with ideal clocks before the tree; hold is at FF.
      - 
      - 18,842
      - 03_placement.rst
+   * - clock tree, chains by clock gate, hold margin 5 ps (6 threads)
+     - 01c9552
+     - clock tree
+     - -0.02
+     - 0.00
+     - +4.2
+     - 
+     - 
+     - 
+     - 04_clock_tree.rst
