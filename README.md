@@ -12,26 +12,28 @@ the best cost. Six SRAM macros hold the collocated vectors and the reference win
 The picture is the placed design of commit 2d44944 (SRAM columns on the west and east edges,
 the keep-out at the northeast corner).
 
-**The design is not signed off.** The RTL passes its bench, coverage and mutant checks, and
-the design places on its floorplan, but the clock tree stage does not complete yet, so nothing
-has been routed and no whole `signoff` run exists. Open items are listed in
-`signoff/pending` and `tb/pending`.
+**The design is not signed off.** The RTL passes its bench, coverage and mutant checks, the
+design places on its floorplan and its clock tree stage completes with setup and hold met on
+estimated wires, but insertion and skew are over their limits, nothing has been routed yet
+and no whole `signoff` run exists. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block cadence (bench_block_cycles) | at most 400 cycles | 400 | bench workload, 01c9552 |
-| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | bench workload, 01c9552 |
-| best result latency (bench_result_cycles) | at most 464 | 449 | bench workload, 01c9552 |
-| pass-through (bench_pass_cycles) | exactly 1 | 1 | bench workload, 01c9552 |
-| bench, coverage, mutants | pass | pass (4 mutants shown to change no output) | signoff --only, 01c9552 |
+| block cadence (bench_block_cycles) | at most 400 cycles | 400 | bench workload, e320ec7 |
+| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | bench workload, e320ec7 |
+| best result latency (bench_result_cycles) | at most 464 | 449 | bench workload, e320ec7 |
+| pass-through (bench_pass_cycles) | exactly 1 | 1 | bench workload, e320ec7 |
+| bench, coverage, mutants | pass | pass (survivors in runs/02_mutants.rst) | signoff --only, e320ec7 |
 | cells | about 50,000 (estimate) | 126,489 after synthesis | runs/01_trial_synthesis.rst, 2d44944 |
 | starting utilization | 54% | 53.7% | runs/03_placement.rst, 2d44944 |
-| setup at SS, placed | within 5% of 943 ps | -61.8 ps before the lane fix | runs/03_placement.rst, 2d44944 |
-| clock insertion at SS | at most 350 ps | up to 518 ps (tree incomplete) | runs/04_clock_tree.rst, 2d44944 |
-| clock skew | at most 80 ps | 269 ps (tree incomplete) | runs/04_clock_tree.rst, 2d44944 |
+| setup at SS, placed | within 5% of 943 ps (-47.15 ps) | -47.9 ps | runs/03_placement.rst, 01c9552 |
+| setup / hold after the clock tree, estimated wires | 0 | -0.02 ps at SS / +4.2 ps at FF | runs/04_clock_tree.rst, 01c9552 with efe8f5e's flow |
+| clock insertion at SS | at most 350 ps | 499.5 ps (check-clock, no SPEF) | runs/04_clock_tree.rst, same run |
+| clock skew at SS | at most 80 ps | 92.3 ps (check-clock, no SPEF) | runs/04_clock_tree.rst, same run |
 | SLVT share | at most 35% | 4.0% placed | runs/03_placement.rst, 2d44944 |
+| static IR drop | 3% per rail | not run | |
 | setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
 | west/east pins (exit criterion 2) | match | not run on the final layout | |
 | abutted pair (exit criterion 3) | meet | not run (needs the views) | |
@@ -83,6 +85,6 @@ folder elsewhere.
 
 ## RTL freeze
 
-RTL freeze is not declared yet, because the first full pass through the clock tree and
-routing has not run. The last RTL change (01c9552) answered the placed timing report.
+RTL freeze is not declared yet, because the first full pass through routing has not run.
+The last RTL changes (01c9552, 7d8a71b, fbfa306) answered the placed timing reports.
 Coverage already runs in CI.
