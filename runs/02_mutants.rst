@@ -8,11 +8,18 @@ lands in every command FIFO entry, vertical half-sample ties in both codecs, and
 for every ID before enumeration). Each new test was shown to fail with its mutant applied by
 hand to a copy of the RTL.
 
-The last run (RTL of commit 2d44944, cases of commit aada46f) gave::
+A run on the RTL of fbfa306 drew one more survivor, bit 0 of the integer sample in lane-1
+bank row 3, which no case reached. The codecs run now has an H.264 block whose candidate 22
+takes that sample with an odd pixel (a ratio of 8 with dy = +2, so the list-1 copy is -16),
+and whose source is the model's own prediction, so only the right bit gives a cost of 0. It
+failed on a hand-mutated copy and on the tool's own mutant build.
 
-   PASS  mutants      2 of 2 items passed, 388 s
-   all:     28 of 30 caught, 1 proved equivalent
-   control: 18 of 20 caught, 1 proved equivalent
+The last run (RTL of fbfa306, cases of e320ec7, ``--only lock,design,bench,mutants,coverage``)
+gave::
+
+   PASS  bench        15 of 15 items passed, 55 s
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 402 s
 
 Four survivors remain. None of them can change an output, so no test can catch them, and
 none was answered by a change to the design.
