@@ -79,5 +79,33 @@ lanes (about 3,700 mux inputs), and its buffer tree alone takes about 540 ps::
    u_interp.u_lane1.g_column[0].inner[21]$_DFF_P_/D                   938.7
    slack (VIOLATED)                                                   -47.9
 
-The next change registers the select in every bank row (commit after 01c9552), so each copy
-drives only its own row's 96 mux inputs.
+The next change registers the select in every bank row (7d8a71b), so each copy drives only
+its own row's 96 mux inputs. Synthesis first merged the 39 copies back into one flop (the
+keep attribute sat on the wire); with it on the ``always_ff`` (fbfa306) they stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 01c9552
+     - fbfa306
+   * - cells / flops after synthesis
+     - 125,579 / 24,442
+     - 124,529 / 24,480
+   * - design area, placed
+     - 25,864 um2
+     - 25,832 um2
+   * - WNS / TNS at SS, placed
+     - -47.9 ps / -1.23 ns
+     - -12.3 ps / -0.05 ns
+   * - worst register-to-register slack
+     - -47.9 ps
+     - +7.9 ps
+   * - hold violations at FF, ideal clocks
+     - 1
+     - 0
+
+The run of fbfa306 (``build/flow_fix2``, 6 threads, chains grouped by clock gate) is within
+5% of the period. Its worst path is ``u_satd.g_slot_word[6].word_q[62]`` to ``scan_out[7]``,
+a chain end timed at 943 ps with the 425 ps output budget of the south ports.
+``check_floorplan`` (53.4%, eight chains of 3,060 flops) and ``place-check`` are clean on it.

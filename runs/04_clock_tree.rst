@@ -70,3 +70,11 @@ to match it. Cloning the bank-row gates beside their flops cut insertion only fr
 416 ps and was not kept. Reaching 350 ps needs the plan's designed centre trunk, built with
 ``-clk_nets``, and a clock layer range in global routing so that the routed wires match the
 M5 estimate. Both are open.
+
+Global routing of this tree (``do-route``) finished with no overflow::
+
+   Total          6322299       1728408           27.34%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1206815 um
+
+Detailed routing was started after it and did not finish within the session, so there is
+no routed database yet.

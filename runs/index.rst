@@ -77,3 +77,23 @@ WNS and TNS are setup at SS with ideal clocks before the tree; hold is at FF.
      - 
      - 
      - 04_clock_tree.rst
+   * - placement, per-row half select (6 threads)
+     - fbfa306
+     - placement
+     - -12.3
+     - -0.05
+     - 0 violations
+     - 
+     - 
+     - 18,810
+     - 03_placement.rst
+   * - global route on the clock tree run
+     - 01c9552, flow of efe8f5e
+     - global route (detailed route stopped at the end of the session)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 04_clock_tree.rst

@@ -13,8 +13,8 @@ The picture is the placed design of commit 2d44944 (SRAM columns on the west and
 the keep-out at the northeast corner).
 
 **The design is not signed off.** The RTL passes its bench, coverage and mutant checks, the
-design places on its floorplan and its clock tree stage completes with setup and hold met on
-estimated wires, but insertion and skew are over their limits, nothing has been routed yet
+design places on its floorplan within 5% of the period at SS, its clock tree stage completes with setup and hold met on
+estimated wires and global routing has no overflow, but insertion and skew are over their limits, detailed routing has not finished yet
 and no whole `signoff` run exists. Open items are listed in `signoff/pending`.
 
 ## Targets and results
@@ -26,9 +26,9 @@ and no whole `signoff` run exists. Open items are listed in `signoff/pending`.
 | best result latency (bench_result_cycles) | at most 464 | 449 | bench workload, e320ec7 |
 | pass-through (bench_pass_cycles) | exactly 1 | 1 | bench workload, e320ec7 |
 | bench, coverage, mutants | pass | pass (survivors in runs/02_mutants.rst) | signoff --only, e320ec7 |
-| cells | about 50,000 (estimate) | 126,489 after synthesis | runs/01_trial_synthesis.rst, 2d44944 |
-| starting utilization | 54% | 53.7% | runs/03_placement.rst, 2d44944 |
-| setup at SS, placed | within 5% of 943 ps (-47.15 ps) | -47.9 ps | runs/03_placement.rst, 01c9552 |
+| cells | about 50,000 (estimate) | 124,529 after synthesis | runs/03_placement.rst, fbfa306 |
+| starting utilization | 54% | 53.4% | runs/03_placement.rst, fbfa306 |
+| setup at SS, placed | within 5% of 943 ps (-47.15 ps) | -12.3 ps | runs/03_placement.rst, fbfa306 |
 | setup / hold after the clock tree, estimated wires | 0 | -0.02 ps at SS / +4.2 ps at FF | runs/04_clock_tree.rst, 01c9552 with efe8f5e's flow |
 | clock insertion at SS | at most 350 ps | 499.5 ps (check-clock, no SPEF) | runs/04_clock_tree.rst, same run |
 | clock skew at SS | at most 80 ps | 92.3 ps (check-clock, no SPEF) | runs/04_clock_tree.rst, same run |
