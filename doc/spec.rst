@@ -350,19 +350,21 @@ follows from the 54% starting utilization, counting cells and macros over the co
 ======================================================  ==========
 item                                                    area (um2)
 ======================================================  ==========
-cells (early estimate)                                  12,350
+logic cells after synthesis                             10,170
+scan flops (SDFHx1, 0.3645 um2 each)                    8,744
+clock gates                                             43
+tap cells                                               143
 4 x fakeram_256x128 (16.72 x 84 um)                     5,618
 2 x fakeram_256x64 (16.72 x 42 um)                      1,404
-total                                                   19,372
-core at 54%                                             35,874
+total                                                   26,121
+core at 54%                                             48,373
 ======================================================  ==========
 
-The core is therefore about 134 x 268 um. The die keeps the 2:1 ratio, so its north and south
-margins are twice its west and east margins. These figures rest on an early estimate of 58,000
-cells (9,470 um2 of scan flops at 0.3645 um2 and 2,880 um2 of other cells at about 0.09 um2,
-tap and end cells left out). The first trial synthesis has more than twice as many cells, so
-the outline must be derived again from the synthesized area. It joins the specification's
-limits as a die-area goal at RTL freeze.
+The areas are those of the first full synthesis, measured after scan swap and tap insertion.
+The core is 154.98 x 312.12 um, and the die 157.14 x 314.28 um, with a 1.08 um margin on
+every side and a width that is a multiple of the 0.27 um row height. The later RTL measured
+53.4% to 53.7% on this outline. The outline joins the specification's limits as a die-area
+goal at RTL freeze.
 
 - The list-0 SRAMs stand in a column flush with the west core edge, pins facing east (MY).
   From the south they are ``u_colloc_buf0``, ``u_window_ref0_buf0`` and
