@@ -395,12 +395,14 @@ Power grid and clock tree
 - Static IR drop is at most 3% per rail, 18.9 mV at 0.63 V, from the M7 pins. The analysis takes
   3 mW for each fakeram_256x128 and 2 mW for each fakeram_256x64 (16 mW in all) and the logic
   power from the activity of the sustained workload run.
-- The clock tree runs from the south pin up a trunk in the centre and branches east and west
-  to the lanes. The SRAM clock pins hang on the register tree, and each clock gate is placed
-  with its registers. We aim at 300 ps of insertion and 60 ps of skew at SS, against limits of
-  350 and 80 ps, counted over every flop and macro clock pin.
-- LVT is the main flavour and gives the flops and clock buffers. Timing repair may use SLVT,
-  up to 35% of cells.
+- The clock tree runs from the south pin up the centre to the root of the register tree and
+  branches east and west to the lanes. The SRAM clock pins hang on the register tree, and each
+  clock gate is placed at the centre of the registers that it clocks. We aim at 300 ps of
+  insertion and 60 ps of skew at SS, against limits of 350 and 80 ps, counted over every flop
+  and macro clock pin.
+- LVT is the main flavour and gives the flops. The clock buffers are SLVT BUFx12, because the
+  LVT tree reached about 440 ps of insertion at SS (runs/05_clock_tree_options.rst). Timing
+  repair may use SLVT too, up to 35% of cells in all.
 
 Timing budget
 =============

@@ -44,7 +44,9 @@ export POST_GLOBAL_PLACE_TCL = $(DMR_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DMR_ROOT)/flow/supply_connect.tcl
 
 # CLOCK TREE
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT clock buffers: the same tree in LVT reached 438 ps of insertion at SS with M5 wire
+# estimates, against the specification's 350 ps, and 386 ps in SLVT.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(DMR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DMR_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
