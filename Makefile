@@ -10,7 +10,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 
-.PHONY: all test model-test cases cases-check bench lint signoff-ci early clean
+.PHONY: all test model-test cases cases-check bench lint signoff-ci early signoff signoff-run own-checks clean
 
 all: test
 
@@ -59,8 +59,24 @@ signoff-ci:
 early:
 	signoff run signoff/dmr.toml --early build/flow/results/asap7/dmr/ci/3_place.odb --out build/signoff/early
 
+# The whole flow to GDS, the hand-off views, then every check. Each check runs even when
+# an earlier one fails, and the target fails if any of them did.
+signoff:
+	$(MAKE) -f flow.mk synth floorplan place cts route final
+	$(MAKE) views
+	@failed=0; \
+	$(MAKE) signoff-run || failed=1; \
+	$(MAKE) -k own-checks || failed=1; \
+	exit $$failed
+
+signoff-run:
+	signoff run signoff/dmr.toml --record --out build/signoff/dmr
+
+own-checks: checks check-floorplan
+
 -include flow.mk
 include checks.mk
+include views.mk
 
 clean:
 	rm -rf build/bench build/cases

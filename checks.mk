@@ -8,14 +8,14 @@ CLOCK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CLOCK_MODES ?= func shift
 VT_DB ?= $(CHECK_RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-PAIR_LIB_SLOW ?= $(CHECK_RESULTS)/dmr_slow.lib
-PAIR_LIB_FAST ?= $(CHECK_RESULTS)/dmr_fast.lib
+PAIR_LIB_SLOW ?= $(or $(VIEWS_DIR),build/views)/dmr_slow.lib
+PAIR_LIB_FAST ?= $(or $(VIEWS_DIR),build/views)/dmr_fast.lib
 VIEWS_DB ?= $(CHECK_RESULTS)/6_final.odb
-VIEWS_SPEF ?= $(CHECK_RESULTS)/6_final.spef
-VIEWS_SDC ?= constraints/dmr_func.sdc
-VIEWS_LIB_SS ?= $(CHECK_RESULTS)/dmr_slow.lib
-VIEWS_LIB_TT ?= $(CHECK_RESULTS)/dmr_typ.lib
-VIEWS_LIB_FF ?= $(CHECK_RESULTS)/dmr_fast.lib
+VIEWS_SPEF ?= $(or $(VIEWS_DIR),build/views)/dmr_typ.spef
+VIEWS_SDC ?= constraints/dmr_views.sdc
+VIEWS_LIB_SS ?= $(or $(VIEWS_DIR),build/views)/dmr_slow.lib
+VIEWS_LIB_TT ?= $(or $(VIEWS_DIR),build/views)/dmr_typ.lib
+VIEWS_LIB_FF ?= $(or $(VIEWS_DIR),build/views)/dmr_fast.lib
 
 CHECK_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_STA = sta -no_init -no_splash -exit

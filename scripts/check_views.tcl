@@ -33,13 +33,19 @@ proc zero_port_delays {} {
 if {[info commands ::ord::get_db] ne ""} {
   # MACRO TIMING
   # The routed block with its parasitics, timed with the SDC that the views were written
-  # from. That SDC is read before the tree is declared built, so its port delays carry no
-  # reference pin and can be replaced. Derates are left out, as a top applies its own.
+  # from. Should that SDC set port delays, it is read before the tree is declared built,
+  # so they carry no reference pin and can be replaced. Derates are left out, as a top
+  # applies its own. A port held by case analysis has no timing in either.
   source [file dirname [info script]]/corner_libs.tcl
   read_db $::env(VIEWS_DB)
   read_corner_libs $corner
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
+
+  # Outputs are compared under a load between the models' table points. It is set ahead
+  # of the parasitics, since a later load is timed wrongly.
+  set_load 5 [all_outputs]
+
   if {$::env(VIEWS_SPEF) ne ""} {
     read_spef $::env(VIEWS_SPEF)
   } else {
@@ -57,6 +63,7 @@ if {[info commands ::ord::get_db] ne ""} {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     if {$name eq "clk" || $direction ni {input output}} continue
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} continue
     set slew [get_property $port slew_max]
     set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
     puts $stream [list $name $direction $slew $load {*}[port_timing $port $period]]
@@ -68,8 +75,8 @@ if {[info commands ::ord::get_db] ne ""} {
 
 # VIEW TIMING
 # The view alone in a wrapper with the block's ports, each given the slew and load that
-# the block saw. The clock port gets no driver, since the view's arcs already start at
-# the clock source of the SDC.
+# the block saw. The clock port gets no driver, as in the SDC that the views were written
+# from.
 read_liberty $::env(VIEWS_LIB)
 set stream [open $table]
 set rows [lassign [split [string trim [read $stream]] \n] header]
