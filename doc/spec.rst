@@ -485,5 +485,15 @@ Limits of the unit
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. It will be recorded here with its commit, together with
-the frozen floorplan's die and core size and its cell count.
+The RTL is frozen at commit fbfa306, the last commit that changed ``rtl/``. The first full
+flow on it to GDS (runs/06_first_full_pass.rst) called for no RTL change. From here on, an
+RTL change needs a reason from a report, the design review or a failing test.
+
+======================================  ==========================================
+item                                    frozen value
+======================================  ==========================================
+die                                     157.14 x 314.28 um (49,386 um2)
+core                                    154.98 x 312.12 um (48,373 um2)
+cells after synthesis                   124,529 (23,738 um2), of them 24,480 flops
+macros                                  4 x fakeram_256x128, 2 x fakeram_256x64
+======================================  ==========================================

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made with ORFS on 8 threads (6 for the runs marked), from the commit named.
-WNS and TNS are setup at SS with ideal clocks before the tree; hold is at FF.
+WNS and TNS are setup at SS, with ideal clocks before the tree and propagated after it; hold is at FF unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,43 @@ WNS and TNS are setup at SS with ideal clocks before the tree; hold is at FF.
      - 
      - 
      - 04_clock_tree.rst
+   * - first full pass: placement
+     - 649d92f
+     - placement
+     - -12.3
+     - -0.05
+     - +11.7
+     -
+     -
+     - 18,810
+     - 06_first_full_pass.rst
+   * - first full pass: clock tree, SLVT buffers, gates at their flops' centre
+     - 649d92f
+     - clock tree
+     - +0.02
+     - 0.00
+     - +2.1
+     -
+     -
+     -
+     - 05_clock_tree_options.rst
+   * - first full pass: routing and final (flow report, one SPEF)
+     - 649d92f
+     - GDS
+     - -28.7
+     - -0.25
+     - -6.7
+     - 0
+     - 0 (router)
+     - 19,834
+     - 06_first_full_pass.rst
+   * - first full pass: whole sign-off
+     - 649d92f, signoff of 0b7015f
+     - sign-off, FAIL (stale pending rows) with slack, electrical and clocks open
+     - -28.7
+     - -0.25
+     - -9.4 at SS, -3.8 at FF
+     - 0
+     - 0 (deck on 103 of 512 windows)
+     - 19,690
+     - 06_first_full_pass.rst

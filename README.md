@@ -7,38 +7,50 @@ AVS2 rules), tries 25 quarter-pel deltas, scores each bi-predicted candidate by 
 the source block, and returns the direct-mode cost, the best delta, both refined vectors and
 the best cost. Six SRAM macros hold the collocated vectors and the reference windows.
 
-![placed dmr](runs/place.png)
+![routed dmr](runs/route.png)
 
-The picture is the placed design of commit 2d44944 (SRAM columns on the west and east edges,
-the keep-out at the northeast corner).
+The picture is the routed design of the first full pass (runs/06_first_full_pass.rst): SRAM
+columns on the west and east edges, the keep-out at the northeast corner, filler cells hidden.
 
-**The design is not signed off.** The RTL passes its bench, coverage and mutant checks, the
-design places on its floorplan within 5% of the period at SS, its clock tree stage completes with setup and hold met on
-estimated wires and global routing has no overflow, but insertion and skew are over their limits, detailed routing has not finished yet
-and no whole `signoff` run exists. Open items are listed in `signoff/pending`.
+**The design is not signed off.** The first full pass (flow of 649d92f on the RTL of fbfa306)
+reached GDS with no routing or DRC violation, and the whole `signoff` run in the modes `func`
+and `shift` passes every check but three: setup misses by 28.7 ps at SS on 25 endpoints and
+hold by up to 9.4 ps on a few scan input paths (slack), 44 pins exceed the slew limit and
+7 scan ports have no buffer (electrical), and the clock slew at TT exceeds 60 ps at 2,142
+register clock pins (clocks). Clock insertion at SS is 363.6 ps against 350 ps. The verdict
+of that run was `SIGNOFF FAIL`, because the pending list still named checks that it passed;
+the list has since been corrected. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
+Figures of the first full pass come from runs/06_first_full_pass.rst (flow of 649d92f,
+`signoff` run with the configuration of 0b7015f).
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block cadence (bench_block_cycles) | at most 400 cycles | 400 | bench workload, e320ec7 |
-| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | bench workload, e320ec7 |
-| best result latency (bench_result_cycles) | at most 464 | 449 | bench workload, e320ec7 |
-| pass-through (bench_pass_cycles) | exactly 1 | 1 | bench workload, e320ec7 |
-| bench, coverage, mutants | pass | pass (survivors in runs/02_mutants.rst) | signoff --only, e320ec7 |
-| cells | about 50,000 (estimate) | 124,529 after synthesis | runs/03_placement.rst, fbfa306 |
-| starting utilization | 54% | 53.4% | runs/03_placement.rst, fbfa306 |
-| setup at SS, placed | within 5% of 943 ps (-47.15 ps) | -12.3 ps | runs/03_placement.rst, fbfa306 |
-| setup / hold after the clock tree, estimated wires | 0 | -0.02 ps at SS / +4.2 ps at FF | runs/04_clock_tree.rst, 01c9552 with efe8f5e's flow |
-| clock insertion at SS | at most 350 ps | 499.5 ps (check-clock, no SPEF) | runs/04_clock_tree.rst, same run |
-| clock skew at SS | at most 80 ps | 92.3 ps (check-clock, no SPEF) | runs/04_clock_tree.rst, same run |
-| SLVT share | at most 35% | 4.0% placed | runs/03_placement.rst, 2d44944 |
-| static IR drop | 3% per rail | not run | |
-| setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
-| west/east pins (exit criterion 2) | match | not run on the final layout | |
-| abutted pair (exit criterion 3) | meet | not run (needs the views) | |
+| block cadence (bench_block_cycles) | at most 400 cycles | 400 | whole sign-off, fbfa306 RTL |
+| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | whole sign-off, fbfa306 RTL |
+| best result latency (bench_result_cycles) | at most 464 | 449 | whole sign-off, fbfa306 RTL |
+| pass-through (bench_pass_cycles) | exactly 1 | 1 | whole sign-off, fbfa306 RTL |
+| bench, coverage, mutants, gate-level simulation | pass | pass | whole sign-off, first full pass |
+| cells | about 50,000 (estimate); locked limit 100,000 | 124,529 after synthesis, 129,230 placed | whole sign-off, first full pass |
+| starting utilization | 54% | 53.4% | check-floorplan, first full pass |
+| setup at SS, routed | 0 | -28.7 ps, 25 endpoints (TNS -0.255 ns) | whole sign-off, first full pass |
+| hold, routed | 0 | -9.4 ps at SS, -3.8 ps at FF (scan_in paths) | whole sign-off, first full pass |
+| slew | 320 ps | 346 ps worst, 44 pins at SS | whole sign-off, first full pass |
+| clock slew at TT | 60 ps | 141 ps, 2,142 pins over | whole sign-off, first full pass |
+| clock insertion at SS | at most 350 ps | 363.6 ps (FF 255.4 ps) | check-clock, first full pass |
+| clock skew at SS | at most 80 ps | 66.2 ps (FF 59.2 ps) | check-clock, first full pass |
+| SLVT share | at most 35% | 6.6% of cells | check-vt, first full pass |
+| static IR drop | 3% per rail | 0.54% (3.8 mV) | whole sign-off, first full pass |
+| routing, DRC, LVS, antennas | clean | clean (DRC on 103 of 512 windows, as signoff samples) | whole sign-off, first full pass |
+| west/east pins (exit criterion 2) | match | 176 pairs matched | check-pins, first full pass |
+| abutted pair (exit criterion 3) | meet | setup +374.7 ps at SS, hold +113.8 ps at FF | check-pair, first full pass |
+| views against the macro | within 10 ps | within 0.7 ps at SS, TT and FF | check-views, first full pass |
+| power at 943 ps | none | 88.8 mW on the workload run | whole sign-off, first full pass |
 
-The run table is `runs/index.rst`. There is one level, so flat timing across a hierarchy
+The run table is `runs/index.rst`. `runs/signoff.csv` is generated: `signoff run --record`
+(`make signoff-run`) writes it with the main figures of a whole run. There is one level, so flat timing across a hierarchy
 does not apply.
 
 ## Layout of the repository
@@ -74,10 +86,12 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff-ci` | `signoff run` of lock, design, bench, mutants and coverage |
+| `make signoff` | the whole flow from the RTL to GDS, the hand-off views, `signoff run` with `--record`, and every own check; it fails if any of them fails |
 | `make -f flow.mk synth floorplan place cts route final` | the flow, one database a stage under `build/flow/` |
+| `make views` | hand-off views of the final layout under `build/views/`: GDS, LEF abstract, netlist, SDC, SPEF, and Liberty at SS, TT and FF |
 | `make ci-place` | the CI variant of the flow through placement, with its checks |
 | `make early` | `signoff run --early` on the CI placement |
-| `make checks` | the own checks on the final layout (pins, clock, Vt, four-state, scan, pair, views) |
+| `make own-checks` | the own checks on the final layout: pins, clock, Vt, four-state, scan, pair, views and floorplan |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain
@@ -85,6 +99,6 @@ folder elsewhere.
 
 ## RTL freeze
 
-RTL freeze is not declared yet, because the first full pass through routing has not run.
-The last RTL changes (01c9552, 7d8a71b, fbfa306) answered the placed timing reports.
-Coverage already runs in CI.
+RTL freeze is declared at commit fbfa306, the last commit that changed `rtl/`. The frozen
+floorplan and cell count are in doc/spec.rst (RTL freeze). From here on an RTL change needs a
+reason from a report, the design review or a failing test.
