@@ -80,7 +80,13 @@ the pending row"). In substance 3 checks miss, and all others pass or do not app
               2142 of 24480 pins over
 
 The shift mode shows the same hold and slew items. The pending list was corrected after this
-run, and a second whole run was started on the same files to give the verdict with it.
+run, and a second whole run (``-j 8``, about 30 minutes, without ``--record``) on the same files
+gave::
+
+   SIGNOFF OPEN dmr (not signed off): 26 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check found all 18 figures within 2% of runs/signoff.csv.
 
 Main figures of the run (runs/signoff.csv is written by it):
 

@@ -137,3 +137,13 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (deck on 103 of 512 windows)
      - 19,690
      - 06_first_full_pass.rst
+   * - first full pass: second whole sign-off, pending list corrected
+     - 649d92f, signoff of 8d66e1e
+     - sign-off, OPEN (slack, electrical, clocks)
+     - -28.7
+     - -0.25
+     - -9.4 at SS, -3.8 at FF
+     - 0
+     - 0 (deck on 103 of 512 windows)
+     - 19,690
+     - 06_first_full_pass.rst

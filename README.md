@@ -17,9 +17,10 @@ reached GDS with no routing or DRC violation, and the whole `signoff` run in the
 and `shift` passes every check but three: setup misses by 28.7 ps at SS on 25 endpoints and
 hold by up to 9.4 ps on a few scan input paths (slack), 44 pins exceed the slew limit and
 7 scan ports have no buffer (electrical), and the clock slew at TT exceeds 60 ps at 2,142
-register clock pins (clocks). Clock insertion at SS is 363.6 ps against 350 ps. The verdict
-of that run was `SIGNOFF FAIL`, because the pending list still named checks that it passed;
-the list has since been corrected. Open items stand in `signoff/pending`.
+register clock pins (clocks). Clock insertion at SS is 363.6 ps against 350 ps. The first whole run
+said `SIGNOFF FAIL`, because the pending list still named checks that it passed. With the
+list corrected, a second whole run on the same files gave `SIGNOFF OPEN`: 26 checks pass,
+and slack, electrical and clocks are open. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
