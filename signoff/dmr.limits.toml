@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 250000
 
 [limits]
 ir_drop_pct = 3
@@ -82,3 +82,7 @@ max = 464
 figure = "bench_pass_cycles"
 min = 1
 max = 1
+
+[[goal]]
+figure = "die_area_um2"
+max = 49386
