@@ -6,11 +6,12 @@ The first architecture was reviewed against the requirements before design work 
 working concrete cases through it. Rows R1 to R13 are the faults of that review. Rows S1 to S5
 come from a second review of the same architecture, and rows T1 to T7 from checking the rules of
 the specification against one another. Row U1 records the change of the interpolator made while
-the RTL was built.
+the RTL was built, and row V1 the one change after RTL freeze.
 
 Each row gives the failing case, the fix now in the specification, and the bench run that
 covers it with its result on the current RTL. All twelve bench runs pass. The mutant check
-passed as well, and the run records list the mutants that survived it.
+passed as well, and the run record *Mutants and their survivors* lists the mutants that
+survived it.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +190,7 @@ passed as well, and the run records list the mutants that survived it.
        behind a held target overflow the 8-entry FIFO.
      - medium
      - The sender clears its counts when it asserts ``rst`` and ignores credit fields until
-       it releases it. Stated in the interface specification.
+       it releases it. Stated in *dmr interface*, section Credits.
      - reset
      - pass
    * - T2
@@ -257,4 +258,16 @@ passed as well, and the run records list the mutants that survived it.
        slots of a block in a list-0 buffer and 230 in a list-1 buffer, and end 332 cycles after
        ``job_start``.
      - workload, hold, refill
+     - pass
+   * - V1
+     - Post-freeze change. In the first full pass, 25 endpoints missed setup at SS by up to
+       28.7 ps, all in the interpolator lanes. Each tap start register (``select1_start``)
+       drove about 200 mux selects of one lane through a five-stage buffer tree with a
+       110 ps wire, and the coefficient sets of the vertical and horizontal filters fanned
+       out across the lane the same way.
+     - medium
+     - The tap start and the vertical coefficient set are registered once per output column,
+       and the horizontal coefficient set once per horizontal filter, each copy kept by
+       synthesis. Every copy loads the same value in the same cycle.
+     - all twelve runs
      - pass

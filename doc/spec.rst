@@ -12,7 +12,7 @@ both refined vectors.
 
 The unit is hardened once in ASAP7 as the macro ``dmr`` and arrayed eight times, in two abutted
 rows of four. Ports, word formats, the per-block arithmetic and the rules that a sender must keep
-are given in the interface specification. This document covers the design behind them.
+are given in *dmr interface*. This document covers the design behind them.
 
 Design parameters
 =================
@@ -258,13 +258,14 @@ to it. A job holds its four targets (collocated buffer, two window buffers, sour
 its last command word until its best word has left, and a job starts only once every fill word
 that arrived before its last command word has been written. A block therefore sees exactly the
 fill words that arrived before its command. These rules, and what they ask of the sender, are
-stated in the interface specification.
+stated in *dmr interface*, section Block jobs.
 
 Clocks, reset and modes
 =======================
 
-- One clock, ``clk``, enters at the centre of the south edge. The modes are ``func`` (943 ps)
-  and ``shift`` (4 ns, ``scan_enable`` = 1).
+- One clock, ``clk``, enters at the centre of the south edge. The block has no other clock,
+  so it has no clock-domain crossing. The modes are ``func`` (943 ps) and ``shift`` (4 ns,
+  ``scan_enable`` = 1).
 - ``rst`` is synchronous and active high. It is registered once next to its pin (``rst_q``) and
   buffered to the flops, so the logic follows the pin one cycle late at both edges. The minimum
   length of 4 cycles covers the input register, the one-cycle clear of the FIFOs and pipelines,
@@ -276,8 +277,9 @@ Clocks, reset and modes
   row registers and bank rows of the lanes, 34 on the configuration registers and 8 on the
   source slot words. Their test enable is ``scan_enable``.
 - Every flop is swapped to a scan flop after floorplan and stitched by location into eight
-  chains after global placement. ASAP7 scan flops have only QN, so chains invert, and the shift
-  simulation accounts for the parity of each chain.
+  chains after global placement. ASAP7 scan flops have only QN, so every flop of a chain
+  inverts. A chain with an even number of flops passes a bit through unchanged, and the shift
+  simulation takes the parity of each chain from the traced netlist.
 - Enumeration and scan shift are row-wide operations, done with no instance of the row in
   reset. A row is reset after scan shift and before traffic.
 
@@ -370,7 +372,8 @@ goal at RTL freeze.
   From the south they are ``u_colloc_buf0``, ``u_window_ref0_buf0`` and
   ``u_window_ref0_buf1``, with 4 um gaps, 218 um in all.
 - The list-1 SRAMs stand in the same order flush with the east core edge, pins facing west
-  (R0). The column ends about 30 um below the northeast keep-out.
+  (R0). The column ends at y = 219.168 um, 75.1 um below the northeast keep-out, which
+  starts at 294.28 um.
 - The keep-out is 20 x 20 um at the northeast corner. It is a hard placement blockage with no
   rows and no M1 to M4 shapes, rails included. M5 to M7 may cross it.
 - The lanes sit over the 172 um height of the window SRAMs, lane 0 east of the list-0 column
@@ -380,9 +383,13 @@ goal at RTL freeze.
 - The front end and result logic sit in the south, between the collocated buffers and above
   the result pins.
 - The bus pins (176 on each long edge) are on M6, in one band on each edge below the top 20 um.
-  At four M6 tracks a pin the band is about 45 um long. The pins cross the SRAM columns on M5 to
-  M7, where the macros have no obstructions. The pass-through registers sit
-  in one column just east of the list-0 SRAMs, and the east outputs leave them on M6.
+  They sit on every second M6 track (0.128 um), with wider gaps where an M6 strap meets the
+  edge, so the band is about 26.4 um long. It is centred on the list-0 window SRAMs, at
+  y = 120.0 to 146.4 um in the first routed layout. The pins cross the SRAM columns on M5 to
+  M7, where the macros have no obstructions.
+- The pass-through registers are left to the placer and do not stand in one column. In the
+  first routed layout they spread over x = 33.2 to 76.2 um, half of them between 47.4 and
+  65.4 um, and over y = 94.8 to 150.7 um. The east outputs leave them on M6.
 - South edge, from the west: scan inputs, ``rst``, ``result_*``, ``clk`` at the centre, scan
   outputs.
 
@@ -401,7 +408,7 @@ Power grid and clock tree
   insertion and 60 ps of skew at SS, against limits of 350 and 80 ps, counted over every flop
   and macro clock pin.
 - LVT is the main flavour and gives the flops. The clock buffers are SLVT BUFx12, because the
-  LVT tree reached about 440 ps of insertion at SS (runs/05_clock_tree_options.rst). Timing
+  LVT tree reached about 440 ps of insertion at SS (run record *Clock tree options*). Timing
   repair may use SLVT too, up to 35% of cells in all.
 
 Timing budget
@@ -439,13 +446,14 @@ ports                                input delay  output delay  left inside the 
 ``result_*``, ``rst``, ``scan_*``    425 ps       425 ps        about 460 ps in, 490 ps out
 ===================================  ===========  ============  ==============================
 
-Every west input goes straight to its pass-through register about 20 um away, through only
-the 3-bit increment of the enumerate rewrite on ``west_command_data[27:25]``. Every east output
-leaves its register over about 110 um of buffered M6, roughly 200 ps at SS. Each side of an
-abutted boundary thus stays within the 330 ps that its twin assumes, and two abutted instances
-meet setup on every chained path with more than 100 ps to spare. Hold on the short west paths
-is met by the repair step where the register clock arrives later than the mean. A project
-script times two abutted instances with the macro's own Liberty models.
+Every west input goes straight to its pass-through register, 34 to 88 um away in the first
+routed layout, through only the 3-bit increment of the enumerate rewrite on
+``west_command_data[27:25]``. Every east output leaves its register over about 110 um of
+buffered M6, roughly 200 ps at SS. Each side of an abutted boundary thus stays within the
+330 ps that its twin assumes, and two abutted instances meet setup on every chained path with more
+than 100 ps to spare. Hold on the short west paths is met by the repair step where the register
+clock arrives later than the mean. A project script times two abutted instances with the
+macro's own Liberty models.
 
 Choice of L
 ===========
@@ -485,9 +493,16 @@ Limits of the unit
 RTL freeze
 ==========
 
-The RTL is frozen at commit fbfa306, the last commit that changed ``rtl/``. The first full
-flow on it to GDS (runs/06_first_full_pass.rst) called for no RTL change. From here on, an
-RTL change needs a reason from a report, the design review or a failing test.
+The RTL was frozen at commit fbfa306. From there on, an RTL change needs a reason from a
+report, the design review or a failing test, and goes into the design review as a
+post-freeze change.
+
+The first full flow on it to GDS (run record *First full pass*) called for one such change.
+Its worst setup paths at SS started at registers that each drove a whole interpolator lane:
+the tap start and the coefficient set of the vertical filters, and the coefficient set of
+the horizontal filters. Each of these is now kept once per output column or per filter
+(row V1 of the design review). The change adds 84 flops and leaves every function as it
+was.
 
 ======================================  ==========================================
 item                                    frozen value

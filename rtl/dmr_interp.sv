@@ -264,8 +264,8 @@ module dmr_interp #(
   assign candidate = 5'(5'sd5 * (5'(delta_y) + 5'sd2) + 5'(delta_x) + 5'sd2);
 
   logic       copy_enable;
-  logic [3:0] select0_start;
-  logic [3:0] select1_start;
+  logic [3:0][3:0] select0_start;         // one copy per output column
+  logic [3:0][3:0] select1_start;
   logic [4:0] select0_set;
   logic [4:0] select1_set;
   logic [1:0] select0_fraction_x;
@@ -275,8 +275,8 @@ module dmr_interp #(
   logic       select_codec;
   logic       select0_bypass_first;
   logic       select_bypass_last;
-  logic [4:0] filter0_set;
-  logic [4:0] filter1_set;
+  logic [3:0][4:0] filter0_set;           // one copy per output column
+  logic [3:0][4:0] filter1_set;
   logic [1:0] filter0_fraction_x;
   logic [1:0] filter0_fraction_y;
   logic [1:0] filter1_fraction_x;
@@ -292,8 +292,6 @@ module dmr_interp #(
                                    || (column != 3'd0 && candidate_row == 3'd0 && beat == 4'd0));
 
   always_ff @(posedge clk) begin
-    select0_start        <= {1'b0, beat[3:1]} + offset0;
-    select1_start        <= {1'b0, beat[3:1]} + offset1;
     select0_set          <= codec ? 5'(1) << sum0_y[1:0] : 5'b10000;
     select1_set          <= codec ? 5'(1) << sum1_y[1:0] : 5'b10000;
     select0_fraction_x   <= sum0_x;
@@ -309,8 +307,6 @@ module dmr_interp #(
   end
 
   always_ff @(posedge clk) begin
-    filter0_set        <= select0_set;
-    filter1_set        <= select1_set;
     filter0_fraction_x <= select0_fraction_x;
     filter0_fraction_y <= select0_fraction_y;
     filter1_fraction_x <= select1_fraction_x;
@@ -318,6 +314,19 @@ module dmr_interp #(
     filter_codec       <= select_codec;
     bypass0_first      <= select0_bypass_first;
     bypass_last        <= select_bypass_last;
+  end
+
+  // Each output column of a lane gets its own copy of the tap start and of the coefficient
+  // set, placed with its loads: one register for a whole lane drove about 200 loads through
+  // a five-stage buffer tree and held the worst setup paths of the first full pass.
+  for (genvar c = 0; c < 4; c++) begin : g_column_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select0_start[c] <= {1'b0, beat[3:1]} + offset0;
+      select1_start[c] <= {1'b0, beat[3:1]} + offset1;
+      filter0_set[c]   <= select0_set;
+      filter1_set[c]   <= select1_set;
+    end
   end
 
   // LANES

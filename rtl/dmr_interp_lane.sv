@@ -16,9 +16,9 @@ module dmr_interp_lane #(
 
   input  logic         copy_enable,
 
-  input  logic [3:0]   select_start,       // first bank row of the vertical taps
+  input  logic [3:0][3:0] select_start,     // first bank row of the vertical taps, per column
   input  logic         half_select,        // registered in every bank row
-  input  logic [4:0]   filter_set,         // one-hot coefficient set
+  input  logic [3:0][4:0] filter_set,       // one-hot coefficient set, per column
   input  logic [1:0]   filter_fraction_x,
   input  logic [1:0]   filter_fraction_y,
   input  logic         filter_codec,
@@ -155,7 +155,6 @@ module dmr_interp_lane #(
   logic [119:0] row_pixels;                // 15 pixels from the first filter tap on
   logic [4:0]   row_index;
   logic [1:0]   row_fraction;
-  logic [4:0]   row_set;
   logic         first_word_clock;
   logic         row_clock;
   logic [255:0] word_pair;
@@ -191,7 +190,6 @@ module dmr_interp_lane #(
       row_pixels   <= aligned_row;
       row_index    <= fetch_row;
       row_fraction <= fetch_fraction;
-      row_set      <= set_of(fetch_codec, fetch_fraction);
     end
   end
 
@@ -223,6 +221,17 @@ module dmr_interp_lane #(
 
   for (genvar i = 0; i < 4; i++) begin : g_horizontal
     logic [7:0][23:0] window;
+    logic [4:0]       row_set;             // coefficient set of the row in the register
+
+    // Each filter keeps its own copy of the coefficient set, because one copy for the lane
+    // fanned out to all eight half filters and was among the worst setup paths of the
+    // first full pass.
+    (* keep *)
+    always_ff @(posedge row_clock) begin
+      if (!row_loaded)
+        row_set <= set_of(fetch_codec, fetch_fraction);
+    end
+
     logic [1:0][23:0] low;
     logic [1:0][23:0] high;
     logic [1:0][23:0] merged;
@@ -232,8 +241,10 @@ module dmr_interp_lane #(
       assign window[k] = {16'd0, half_pixels[i + k]};
     end
 
-    assign low  = compress(half_operands(window[3:0], row_set, 0, half_correction(row_set)));
-    assign high = compress(half_operands(window[7:4], row_set, 4, half_correction(row_set)));
+    assign low  = compress(half_operands(window[3:0], row_set, 0,
+                                         half_correction(row_set)));
+    assign high = compress(half_operands(window[7:4], row_set, 4,
+                                         half_correction(row_set)));
     assign merged = full_add(low[0], low[1], high[0]);
     assign pair   = full_add(merged[0], merged[1], high[1]);
     assign horizontal_partial[i] = {pair[1][15:0], pair[0][15:0]};
@@ -317,10 +328,6 @@ module dmr_interp_lane #(
   // The taps are registered before the filters. The streamed rows that are still one cycle
   // short of the active bank are taken from the newest half row after this register.
   logic [95:0] half_rows  [ROWS];
-  logic [95:0] shift_by_8 [15];
-  logic [95:0] shift_by_4 [11];
-  logic [95:0] shift_by_2 [9];
-  logic [95:0] shift_by_1 [8];
 
   // Each bank row keeps its own copy of the half select, because one register driving the
   // selects of every row missed setup by its buffer tree alone.
@@ -333,27 +340,6 @@ module dmr_interp_lane #(
     end
 
     assign half_rows[r] = row_half ? active_bank[r][7:4] : active_bank[r][3:0];
-  end
-
-  // The start never exceeds ROWS - 8, so rows beyond the bank are never selected.
-  for (genvar r = 0; r < 15; r++) begin : g_shift_by_8
-    if (r + 8 < ROWS) begin : g_select
-      assign shift_by_8[r] = select_start[3] ? half_rows[r + 8] : half_rows[r];
-    end else begin : g_keep
-      assign shift_by_8[r] = half_rows[r];
-    end
-  end
-
-  for (genvar r = 0; r < 11; r++) begin : g_shift_by_4
-    assign shift_by_4[r] = select_start[2] ? shift_by_8[r + 4] : shift_by_8[r];
-  end
-
-  for (genvar r = 0; r < 9; r++) begin : g_shift_by_2
-    assign shift_by_2[r] = select_start[1] ? shift_by_4[r + 2] : shift_by_4[r];
-  end
-
-  for (genvar r = 0; r < 8; r++) begin : g_shift_by_1
-    assign shift_by_1[r] = select_start[0] ? shift_by_2[r + 1] : shift_by_2[r];
   end
 
   // VERTICAL FILTERS
@@ -385,16 +371,45 @@ module dmr_interp_lane #(
     logic [7:0]         sample;            // integer sample of the output row
     logic [7:0]         next_sample;       // integer sample of the row below
 
+    // Each column shifts its own 24-bit slice of the half rows with its own copy of the
+    // start, because one start register for the whole lane drove about 200 loads through a
+    // buffer tree and missed setup (first full pass). The start never exceeds ROWS - 8, so
+    // rows beyond the bank are never selected.
+    logic [23:0] shift_by_8 [15];
+    logic [23:0] shift_by_4 [11];
+    logic [23:0] shift_by_2 [9];
+    logic [23:0] shift_by_1 [8];
+
+    for (genvar r = 0; r < 15; r++) begin : g_shift_by_8
+      if (r + 8 < ROWS) begin : g_select
+        assign shift_by_8[r] = select_start[i][3] ? half_rows[r + 8][24 * i +: 24]
+                                                  : half_rows[r][24 * i +: 24];
+      end else begin : g_keep
+        assign shift_by_8[r] = half_rows[r][24 * i +: 24];
+      end
+    end
+
+    for (genvar r = 0; r < 11; r++) begin : g_shift_by_4
+      assign shift_by_4[r] = select_start[i][2] ? shift_by_8[r + 4] : shift_by_8[r];
+    end
+
+    for (genvar r = 0; r < 9; r++) begin : g_shift_by_2
+      assign shift_by_2[r] = select_start[i][1] ? shift_by_4[r + 2] : shift_by_4[r];
+    end
+
+    for (genvar r = 0; r < 8; r++) begin : g_shift_by_1
+      assign shift_by_1[r] = select_start[i][0] ? shift_by_2[r + 1] : shift_by_2[r];
+    end
+
     always_ff @(posedge clk) begin
-      first_selected <= signed'(shift_by_1[0][24 * i +: 16]);
-      last_selected  <= signed'(shift_by_1[7][24 * i +: 16]);
+      first_selected <= signed'(shift_by_1[0][15:0]);
+      last_selected  <= signed'(shift_by_1[7][15:0]);
       for (int k = 1; k < 7; k++)
-        inner[k - 1] <= shift_by_1[k][24 * i +: 16];
+        inner[k - 1] <= shift_by_1[k][15:0];
       for (int k = 1; k < 4; k++)
-        pair[k - 1] <= {1'b0, shift_by_1[k][24 * i + 16 +: 8]}
-                       + {1'b0, shift_by_1[7 - k][24 * i + 16 +: 8]};
-      sample      <= shift_by_1[3][24 * i + 16 +: 8];
-      next_sample <= shift_by_1[4][24 * i + 16 +: 8];
+        pair[k - 1] <= {1'b0, shift_by_1[k][23:16]} + {1'b0, shift_by_1[7 - k][23:16]};
+      sample      <= shift_by_1[3][23:16];
+      next_sample <= shift_by_1[4][23:16];
     end
 
     // FILTER STAGE
@@ -414,10 +429,10 @@ module dmr_interp_lane #(
       assign tap_value[k] = 24'(signed'(inner[k - 1]));
     end
 
-    assign low  = compress(half_operands(tap_value[3:0], filter_set, 0,
-                                         2 * half_correction(filter_set)
-                                         + (filter_set[SET_H264] ? 24'd512 : 24'd2048)));
-    assign high = compress(half_operands(tap_value[7:4], filter_set, 4, 24'd0));
+    assign low  = compress(half_operands(tap_value[3:0], filter_set[i], 0,
+                                         2 * half_correction(filter_set[i])
+                                         + (filter_set[i][SET_H264] ? 24'd512 : 24'd2048)));
+    assign high = compress(half_operands(tap_value[7:4], filter_set[i], 4, 24'd0));
 
     assign integer_sum = signed'({7'd0, pair[0]}) - 16'sd5 * signed'({7'd0, pair[1]})
                        + 16'sd20 * signed'({7'd0, pair[2]});
