@@ -1,4 +1,5 @@
 DMR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export DMR_ROOT
 
 export DESIGN_NAME = dmr
 export DESIGN_NICKNAME = dmr
@@ -41,6 +42,7 @@ export POST_PDN_TCL = $(DMR_ROOT)/flow/pins.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DMR_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(DMR_ROOT)/flow/flop_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(DMR_ROOT)/flow/supply_connect.tcl
 
 # CLOCK TREE
@@ -57,5 +59,6 @@ export HOLD_SLACK_MARGIN = 5
 export DMR_SDC = $(SDC_FILE)
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(DMR_ROOT)/flow/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,3 +1,5 @@
+source $::env(DMR_ROOT)/flow/flop_padding.tcl
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
 # the flops. Their clock pins come off the clock here and join the register tree after it.

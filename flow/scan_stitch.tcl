@@ -136,6 +136,44 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   utl::info FLW 133 "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\]"
 }
 
+# SCAN PORT BUFFERS
+# The flow buffers the ports before the chains exist, so a scan port would otherwise be
+# wired straight to a flop, where hold repair can't add delay and the port sees the flop's
+# pin and wire. Each scan port without a buffer on its net gets one at the pin.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 134 "scan port $name has no net after stitching"
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {$buffered} continue
+
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer "${label}_port_buffer"]
+  set inner [odb::dbNet_create $block "${label}_port"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 135 "$name: buffer [$buffer getName] added"
+}
+
 # TIE CLEANUP
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
