@@ -19,11 +19,12 @@ views_corner_slow = SS
 views_corner_typ = TT
 views_corner_fast = FF
 VIEWS_SPEF_FILES = $(VIEWS_DIR)/dmr_slow.spef $(VIEWS_DIR)/dmr_typ.spef $(VIEWS_DIR)/dmr_fast.spef
+VIEWS_SDC_FILES = dmr_func.sdc dmr_shift.sdc
 
 .PHONY: views
 .DELETE_ON_ERROR:
 
-views: $(addprefix $(VIEWS_DIR)/,dmr.lef dmr.v dmr.sdc dmr_slow.lib dmr_typ.lib dmr_fast.lib) \
+views: $(addprefix $(VIEWS_DIR)/,dmr.lef dmr.v $(VIEWS_SDC_FILES) dmr_slow.lib dmr_typ.lib dmr_fast.lib) \
        $(if $(VIEWS_GDS),$(VIEWS_DIR)/dmr.gds) $(if $(VIEWS_SPEF),$(VIEWS_SPEF_FILES))
 	$(if $(VIEWS_GDS),,@echo "views: no GDS given, so $(VIEWS_DIR)/dmr.gds is not written")
 	$(if $(VIEWS_SPEF),,@echo "views: no SPEF given, so the models rest on estimated wires and no SPEF is written")
@@ -41,10 +42,11 @@ $(VIEWS_DIR)/dmr.lef: $(VIEWS_DB) scripts/views_abstract.tcl scripts/check_abstr
 $(VIEWS_DIR)/dmr.v: $(VIEWS_DB) scripts/views_netlist.tcl
 	@$(call views_run,VIEWS_DB=$(VIEWS_DB) VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) scripts/views_netlist.tcl)
 
-$(VIEWS_DIR)/dmr.sdc: $(VIEWS_DB) $(VIEWS_SPEF) constraints/dmr_func.sdc constraints/dmr_ports.sdc \
-                      scripts/views_sdc.tcl scripts/corner_libs.tcl
-	@$(call views_run,VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUTPUT=$@ \
-	  $(VIEWS_OPENROAD) scripts/views_sdc.tcl)
+# One session per mode
+$(addprefix $(VIEWS_DIR)/,$(VIEWS_SDC_FILES)): $(VIEWS_DIR)/dmr_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) \
+    constraints/dmr_%.sdc constraints/dmr_ports.sdc scripts/views_sdc.tcl scripts/corner_libs.tcl
+	@$(call views_run,VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=constraints/dmr_$*.sdc \
+	  VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) scripts/views_sdc.tcl)
 
 # One session per corner, since with several corners loaded the models mix them
 $(VIEWS_DIR)/dmr_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) constraints/dmr_views.sdc scripts/views_model.tcl \

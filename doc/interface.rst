@@ -42,9 +42,14 @@ port                     dir  width  function
 ``scan_out``             out  8      scan chain outputs
 =======================  ===  =====  ==========================================================
 
-The RTL module header lists the ports in this order. Scan chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The chains are inserted by the flow and invert, and ``scan_out`` is tied to 0
-in the RTL. ``scan_enable`` is 0 in functional operation.
+The RTL module header lists the ports in this order. ``scan_enable`` is 0 in functional
+operation. Scan chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are inserted by
+the flow, and ``scan_out`` is tied to 0 in the RTL. ASAP7 scan flops have only a QN output, so
+each flop inverts the bit that it passes on, and the flops of a chain hold it alternately
+inverted and true. A chain of n flops inverts only when n is odd. While ``scan_enable`` is high,
+a bit sampled at ``scan_in[i]`` at edge k is on ``scan_out[i]`` from edge k + n - 1 to edge
+k + n, so the output repeats the input n cycles later. In the first routed layout every chain
+holds 3,060 flops and does not invert.
 
 Chain and enumeration
 =====================

@@ -2,9 +2,9 @@ Clock tree options
 ==================
 
 The tree of the first clock tree runs reached 499.5 ps of insertion at SS by check-clock, and
-430 ps with M5 wire estimates (runs/04_clock_tree.rst). We built the tree alone, without
-timing repair, on two placements and read the rising-edge arrival at every flop at SS with
-clock wires estimated on M5. The SRAM clock pins were off the clock, as in the flow's
+430 ps with M5 wire estimates (run record *First clock tree attempt*). We built the tree alone,
+without timing repair, on two placements and read the rising-edge arrival at every flop at SS
+with clock wires estimated on M5. The SRAM clock pins were off the clock, as in the flow's
 pre-tree step. Each build took under a minute on 2 threads.
 
 Tracing the latest flop of the stock tree showed where the time goes::
@@ -82,8 +82,8 @@ gate: a bank row of 192 flops got four levels after a gate that drove a 60 um ne
 The flow now builds the tree from SLVT BUFx12 and moves each clock gate to the centre of the
 flops that it clocks before the tree. This takes about 50 ps off the latest flop and keeps
 the skew under 80 ps. About 3,100 clock buffers are SLVT, 2.5% of the cells, within the
-specification's 35% share. The plan gives the clock buffers LVT, and doc/spec.rst now says
-why they differ.
+specification's 35% share. The plan gives the clock buffers LVT, and the section Power grid
+and clock tree of *Aitutaki-DMR specification* now says why they differ.
 
 The macro clustering of the last row was first chosen on the latest flop alone, from the older
 placement, and a clock tree stage of the flow ran with it. The 104 ps of skew that it showed

@@ -4,7 +4,7 @@ First full pass
 The flow files of 649d92f (unchanged through 678ad7e), on the RTL of fbfa306, ran from synthesis to GDS on 8 threads with
 ``make -f flow.mk synth floorplan place cts route final``. A first clock tree stage with
 clustered clock gates was stopped after global routing had started and rerun with the
-settings of runs/05_clock_tree_options.rst. ``signoff run signoff/dmr.toml --record`` then
+settings of the run record *Clock tree options*. ``signoff run signoff/dmr.toml --record`` then
 ran whole, in the modes ``func`` and ``shift``, on the final database and GDS, and the own
 checks ran on the same files.
 

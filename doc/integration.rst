@@ -1,0 +1,480 @@
+===============
+dmr integration
+===============
+
+The chip places ``dmr`` eight times, once beside each encoder core, in two rows of four. The
+two rows have separate fill and command buses, each driven by a sender at the west end of its
+row. The instances of a row abut west to east, and the buses pass through one register in each
+of them on the way east. Each instance has its result stream, clock, reset and scan pins on its
+south edge, which faces the mode decision of its core.
+
+What the ports do is specified in *dmr interface*, and these notes refer to its sections by
+title. The macro is not signed off. Every figure below comes from the first full pass, the flow
+of commit 649d92f on the RTL of fbfa306, and from its second whole ``signoff`` run, whose
+verdict was ``SIGNOFF OPEN``. Pin and strap positions stand in the tables of their sections and
+the measured figures in the two tables at the end, Figures and Open items, so that a later run
+can replace them row by row.
+
+Placement
+=========
+
+The outline is 157.14 x 314.28 um, with its origin at the southwest corner. The instances of a
+row stand at a pitch of 157.14 um at one y, all in R0. A mirrored instance would move its bus
+pins to the other edge or to other offsets.
+
+The abstract blocks M1 to M7 over the outline apart from the keep-out, so chip wiring may
+cross the macro on M8 and above. The north edge has no pins, and each row needs access to its
+south edge for the result, clock, reset and scan wiring.
+
+Bus pins
+--------
+
+The two buses have 176 pins on each long edge, all on M6. A west input and its east twin have
+the same offset, layer and shape, so abutted instances connect pin to pin without routing. Each
+pin is 0.032 um wide (the M6 width) and reaches 0.5 um into the outline. The pins sit on
+alternate M6 tracks, 0.128 um apart, with wider gaps where an M6 power strap meets the edge.
+Their centres lie on the macro's M6 track grid, 16 nm plus a multiple of 64 nm above the
+origin.
+
+In the abstract of the first full pass the band runs from 120.0 to 146.4 um above the south
+edge, beside the list-0 window SRAMs and far below the keep-out. The bits of each bus rise in
+index order.
+
+=========================  =====  ==========================  ============================
+bus (``west_``/``east_``)  bits   lower edge of bit 0 (um)    lower edge of top bit (um)
+=========================  =====  ==========================  ============================
+``command_valid``          1      120.000
+``command_data``           32     120.128                     124.864
+``fill_valid``             1      124.992
+``fill_instance``          3      125.120                     125.376
+``fill_target``            3      125.504                     126.528
+``fill_address``           8      126.656                     127.552
+``fill_data``              128    127.680                     146.368
+=========================  =====  ==========================  ============================
+
+The row's sender drives the west pins of the westmost instance. The east outputs of the
+eastmost instance can be left open.
+
+South pins
+----------
+
+The south pins are on M5, 0.024 um wide and 0.5 um deep, about 0.48 um apart within a group
+and further where an M5 strap passes. They all stand between the two collocated SRAMs. The
+positions are those of the abstract of the first full pass.
+
+======================================  ==============================
+pins, from the west                     pin centres, x (um)
+======================================  ==============================
+``scan_in[0]`` to ``scan_in[7]``        36.444 to 40.188
+``scan_enable``                         40.668
+``rst``                                 42.684
+``result_ready``                        44.700
+``result_valid``                        45.324
+``result_data[0]`` to ``[63]``          45.804 to 76.572
+``clk``                                 78.588
+``scan_out[0]`` to ``scan_out[7]``      80.604 to 84.012
+======================================  ==============================
+
+Power
+=====
+
+The block grid ends on M7, and its vertical M7 straps are the supply pins. The table gives the
+straps of the first full pass.
+
+=====================  ===============================================================
+item                   value
+=====================  ===============================================================
+VDD pins               15 straps, left edges at x = 3.448 um, at a pitch of 10.8 um
+VSS pins               15 straps, left edges at x = 2.808 um, at a pitch of 10.8 um
+strap width            0.544 um
+strap length           y = 1.071 to 313.209 um
+lower grid             M6 and M5 straps at a pitch of 5.4 um, M1 and M2 rails on each row
+SRAM supply            M4 pins of each SRAM, joined to the M5 straps
+=====================  ===============================================================
+
+The chip feeds the macro from M8. Its horizontal M8 straps cross the macro and drop V7 vias
+onto the M7 straps of their net. The macro has no M8 shapes, so the M8 pitch and width are the
+chip's choice. Sign-off computed the static IR drop with an ideal supply on the whole of each
+M7 pin shape, so each strap should get vias from M8. The drop in the chip's grid down to the
+M7 pins adds to the block's figure, and the two must fit the chip's limit per rail together.
+
+Northeast keep-out
+==================
+
+The 20 x 20 um keep-out for the process monitor spans x = 137.14 to 157.14 um and
+y = 294.28 to 314.28 um. It holds no cells, no rows and no M1 to M4 shapes, and the M1 and M2
+rails stop at its edge. Four of the M7 supply straps cross it, and the block may route on M5 to
+M7 over it.
+
+The abstract leaves M1 to M4 open over the keep-out and covers M5 to M7 there too. The
+monitor's signals and supply must therefore reach it on M1 to M4 through the north edge. The
+eastmost instance of a row also allows the east edge, while in the other instances the east
+neighbour blocks that side.
+
+Clock and port timing
+=====================
+
+``clk`` enters at the centre of the south edge. It runs at 943 ps in the mode ``func`` and at
+4 ns in the mode ``shift``, and all registers take the rising edge. Inside, a trunk of SLVT
+buffers carries the clock from the pin to the root of the register tree, and the SRAM clock
+pins and the clock gates hang on that tree.
+
+We state the insertion delay in two ways. The mean arrival at the port registers is what
+the port budgets count from. The latest arrival at any register or SRAM clock pin is the
+insertion delay, which the specification limits to 350 ps.
+
+Port budgets
+------------
+
+Every input and output delay of the constraints is counted from the mean clock arrival at the
+port registers, not from the ``clk`` pin. A west input may thus reach its pin up to 330 ps
+after the edge reaches the port registers, which is 330 ps plus the mean arrival after the edge
+at ``clk``. Minimum delays are 0 ps.
+
+===================================================  ===========  ============
+ports                                                input delay  output delay
+===================================================  ===========  ============
+``west_*``                                           330 ps
+``east_*``                                                        330 ps
+``rst``, ``result_ready``, ``scan_in``               425 ps
+``scan_enable``, in the mode ``shift``               425 ps
+``result_valid``, ``result_data``, ``scan_out``                   425 ps
+===================================================  ===========  ============
+
+Two abutted twins have the same insertion delay, so it cancels on the chained paths. The pair
+check drives both ``clk`` pins from one ideal clock and times the 176 chained paths with the
+macro's Liberty models. Skew between the ``clk`` pins of neighbours comes straight out of
+the setup or the hold slack of that check, so the chip must keep it well below the hold slack
+at FF.
+
+For chip timing we recommend the Liberty models with a propagated chip clock. Their arcs count
+from the ``clk`` pin and contain the insertion delay, so most input setup times are negative
+and the input hold times are large. The sender at the west end of a row and the mode decision
+of each core must meet them.
+
+Reset
+=====
+
+``rst`` is synchronous and active high, so the chip drives it from logic clocked by ``clk``,
+within the budget of a south input. Its minimum length and the behaviour of the ports during
+and after it are specified in *dmr interface*, section Reset. For the chip this means:
+
+- The row's sender holds both west valid bits low for the whole of a chip reset. The
+  pass-through registers have no reset and are cleared only through their inputs.
+- One instance may be reset alone. The pass-through keeps running, so the traffic of its
+  neighbours is not disturbed. The sender clears its credit counts for that instance and then
+  enumerates the row again with the same first ID.
+- A row is reset after each scan shift and before any traffic.
+
+Enumeration and credits
+=======================
+
+Once all instances of a row are out of reset, the row's sender sends one ENUMERATE header
+that carries the ID of the westmost instance. The instances of the row take that ID and the
+next three, modulo 8. The rows have separate buses, so both may use IDs 0 to 3. An instance
+takes no tagged word until it has been enumerated. The packet is described in
+*dmr interface*, sections Chain and enumeration and Command bus.
+
+The sender keeps a credit count for each FIFO of each instance. The credits come back in the
+result words of each instance (*dmr interface*, sections Result stream and Credits), and those
+go to the mode decision of its core, not back along the bus. The chip must therefore carry the
+credit fields of the four result streams of a row to the row's sender. The fill bus load of a
+row of four at full cadence is derived in *Aitutaki-DMR specification*, section Fill bus.
+
+Scan
+====
+
+Every flop is a scan flop, stitched by location into eight chains that run from ``scan_in[i]``
+to ``scan_out[i]``. The chains shift at 4 ns (250 MHz) in the mode ``shift``. The table gives
+the chains of the first full pass, as check-scan traced them in the netlist view.
+
+================================  ==============================================
+item                              value
+================================  ==============================================
+chains                            8
+flops per chain                   3,060 (24,480 in all)
+inversion from input to output    none, the inversions of each chain are even
+shift clock                       4 ns
+================================  ==============================================
+
+ASAP7 scan flops have only a QN output, so each stage inverts. A chain with an even number
+of flops, like every chain of the first full pass, does not invert. A bit leaves ``scan_out[i]``
+as it entered ``scan_in[i]``, one chain length later, and the flops along the chain hold it
+alternately inverted. The pattern generator takes the polarity of each flop from the netlist
+view.
+
+``scan_enable`` has these rules:
+
+- It is low in functional operation. It selects the scan input of all flops and is also the
+  test enable of the clock gates, so the whole macro shifts while it is high.
+- The chip delivers it as a south input with the 425 ps budget against the 4 ns shift clock, in
+  the mode ``shift``.
+- It changes only between shifts, and holds its value for at least four clock cycles before
+  and after each change. The scan testbench asserts this at every change of the enable.
+- The flow gives its paths four cycles of the functional clock, which is no looser than one
+  cycle of the shift clock. Sign-off and ``dmr_shift.sdc`` time them in the mode ``shift``
+  from the next run on. The constraints of the first full pass held the enable at 1 in that
+  mode, so its paths were not timed there.
+
+During a shift the east outputs, ``result_valid`` and ``result_data`` carry chain contents. The
+east neighbour shifts at the same time, and mode decision must ignore the result stream until
+the row has been reset.
+
+SRAM models
+===========
+
+The six SRAMs are the kit's macros, four ``fakeram_256x128`` and two ``fakeram_256x64``. The kit
+gives them one Liberty view, typical at 0.7 V and 25 C, which serves all corners, and no
+layout. Figures that rest on them are estimates.
+
+- Timing at all corners uses the typical view, with a derate of 10% on the SRAM arcs against
+  5% on the cells. Slack on paths through the SRAMs is therefore an estimate. No port path
+  starts or ends at an SRAM, so the port figures and the port arcs of the models do not rest
+  on them.
+- Power and IR drop rest on the typical view and on the fixed powers of 3 mW for each
+  ``fakeram_256x128`` and 2 mW for each ``fakeram_256x64``, and both are estimates.
+- The SRAM cells in the GDS are empty, and DRC and LVS take the macros as black boxes with
+  their LEF pins. A chip GDS needs the layout of the real memories in their place.
+- The kit's simulation model ORs each write into the old word. A simulation of the netlist view
+  must use the project's plain-write models, ``tb/models/fakeram_256x128.v`` and
+  ``tb/models/fakeram_256x64.v``, which sign-off uses too. Both return X while the macro is not
+  selected.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the final layout under ``build/views/``. It reads the
+database and GDS of the main flow run unless ``VIEWS_RESULTS`` names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - file
+     - view
+     - content
+   * - ``dmr.gds``
+     - layout
+     - A copy of the final GDS. The SRAM cells are empty.
+   * - ``dmr.lef``
+     - LEF abstract
+     - Signal and supply pins, and obstructions on M1 to M7 over the whole outline, cut open
+       over the keep-out on M1 to M4. The recipe counts it as made only when
+       ``scripts/check_abstract.tcl`` finds no obstruction in the keep-out and the rest of M1
+       to M4 covered.
+   * - ``dmr.v``
+     - netlist
+     - The final netlist without taps, fill and decaps.
+   * - ``dmr_slow.spef``, ``dmr_typ.spef``, ``dmr_fast.spef``
+     - parasitics
+     - One extraction with the kit's rules, written under three names, because the rules hold
+       one RC corner.
+   * - ``dmr_func.sdc``
+     - constraints, mode ``func``
+     - The 943 ps clock with ``scan_enable`` held at 0, derates, drivers, loads and port
+       budgets, and the reference pin of the mean clock arrival written out.
+   * - ``dmr_shift.sdc``
+     - constraints, mode ``shift``
+     - The 4 ns clock with the same derates, drivers, loads and port budgets, and its own
+       reference pin written out. ``scan_enable`` is not held, so its paths to the scan flops and clock gates are timed
+       against its 425 ps budget.
+   * - ``dmr_slow.lib``, ``dmr_typ.lib``, ``dmr_fast.lib``
+     - timing models at SS, TT and FF
+     - Each corner is written in its own session, because the models mix corners when several
+       are loaded. Setup and hold are single values at 30 ps of input slew. Every output has a
+       late and an early clock-to-output arc, measured again at each load of its table. Output
+       pin capacitance is zero, because the tables already hold the net. The models describe
+       the mode ``func`` with ``scan_enable`` at 0.
+
+Figures
+=======
+
+Each row names the run and the check that made it. "Sign-off" is the second whole ``signoff``
+run on the first full pass, and the other checks are the project's scripts, run on the
+final database of that pass or on its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - figure
+     - value
+     - run and check
+   * - mean clock arrival at the port registers
+     - 305.3 ps at SS, 240.3 ps at TT, 205.4 ps at FF
+     - first full pass, sign-off
+   * - largest distance of a port register clock from the mean, SS
+     - 14.3 ps (limit 47.15 ps)
+     - first full pass, sign-off
+   * - latest clock arrival (insertion delay), FF
+     - 255.4 ps, TT not measured
+     - first full pass, check-clock
+   * - clock skew over all register and SRAM clock pins
+     - 66.2 ps at SS, 59.2 ps at FF (limit 80 ps)
+     - first full pass, check-clock
+   * - ``clk`` pin capacitance in the models
+     - 9.4 fF at SS, 9.6 fF at TT, 9.9 fF at FF
+     - first full pass, views
+   * - abutted pair, 176 chained paths
+     - setup slack +374.7 ps at SS, hold slack +113.8 ps at FF
+     - first full pass, check-pair
+   * - models against the macro's timing, 870 port figures a corner
+     - within 0.7 ps at SS, 0.4 ps at TT, 0.3 ps at FF (limit 10 ps)
+     - first full pass, check-views
+   * - west and east pin pairs
+     - 176 matched, no fault, on the final database and on the abstract
+     - first full pass, check-pins
+   * - abstract over M1 to M4
+     - 100% covered outside the keep-out, nothing inside
+     - first full pass, check_abstract
+   * - scan shift simulation of the netlist view
+     - 256 bits through each of the 8 chains at 4 ns
+     - first full pass, check-scan
+   * - setup slack in the mode ``shift``, SS
+     - +3,028 ps, with ``scan_enable`` held at 1
+     - first full pass, sign-off
+   * - static IR drop (estimate)
+     - VDD 0.54% (3.78 mV), VSS 0.475% (3.32 mV), limit 3%
+     - first full pass, sign-off
+   * - power on the workload run, TT, 943 ps (estimate)
+     - 88.8 mW, of it 33.9 mW in the SRAMs and 14.4 mW in the clock
+     - first full pass, sign-off
+   * - routing, DRC, LVS
+     - clean, with DRC on the 103 of 512 windows that sign-off samples and LVS on metal and
+       vias only
+     - first full pass, sign-off
+
+Worst port slack in the mode ``func``, by port group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - ``west_*``
+     - 283.3
+     - 5.8
+   * - ``east_*``
+     - 277.3
+     - 74.3
+   * - ``result_ready``
+     - 96.7
+     - 12.6
+   * - ``rst``
+     - 312.3
+     - 17.5
+   * - ``scan_in``
+     - 234.4
+     - open item
+   * - ``result_valid``, ``result_data``
+     - 267.5
+     - 51.6
+   * - ``scan_out``
+     - 182.1
+     - 80.1
+
+These come from the first full pass, sign-off. Hold is worst at FF for all groups but
+``scan_in``.
+
+Port arcs of the models, from the ``clk`` pin, at 3 fF on the east outputs and 10 fF on the
+south outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ports
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``west_*``, setup and hold
+     - -51.7, 231.7
+     - -62.1, 187.2
+     - -68.3, 166.0
+   * - ``rst``, ``result_ready``, setup and hold
+     - 25.3, 212.0
+     - -4.9, 177.6
+     - -8.7, 162.0
+   * - ``scan_in``, setup and hold
+     - -112.9, 284.9
+     - -73.4, 217.8
+     - -56.5, 183.7
+   * - ``east_*``, latest and earliest output
+     - 593.9, 452.0
+     - 438.4, 345.9
+     - 354.4, 285.5
+   * - ``result_valid``, ``result_data``, latest and earliest output
+     - 513.1, 406.9
+     - 382.8, 313.8
+     - 311.1, 261.5
+   * - ``scan_out``, latest and earliest output
+     - 594.7, 429.0
+     - 486.1, 341.1
+     - 425.8, 291.8
+
+Each value is the worst of its group, from the views of the first full pass.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 32
+
+   * - item
+     - figure (first full pass)
+     - limit
+     - effect on the chip
+   * - setup at SS
+     - -28.7 ps on 25 of 49,823 endpoints, TNS -0.255 ns, sign-off
+     - 0 ps
+     - The macro does not yet run at 943 ps at SS. The paths are internal, from a select
+       register of the interpolator with about 200 loads, so the port arcs stand.
+   * - hold on ``scan_in`` paths
+     - -9.4 ps at SS, -5.1 ps at TT, -3.8 ps at FF, worst from ``scan_in[0]``, sign-off
+     - 0 ps
+     - The miss is the same in both modes. The models carry it in the hold time of
+       ``scan_in``, so chip timing with them shows the margin that the chip must add.
+   * - scan ports without a buffer
+     - 7 ports (``scan_in`` 0, 2, 3 and 5, ``scan_out`` 0, 5 and 7), sign-off. The SS model
+       gives ``scan_in[2]`` 28.4 fF.
+     - buffered
+     - The chip's scan drivers see the wire and the first flop directly. The chains are
+       stitched after the flow buffers the ports.
+   * - slew
+     - 44 pins over at SS (35 at TT, 64 at FF), worst 346 ps, sign-off
+     - 320 ps
+     - Internal, on the same select nets as the setup miss.
+   * - clock slew at TT
+     - 141.3 ps, 2,142 of 24,480 register clock pins over, sign-off
+     - 60 ps
+     - Internal, on heavily loaded leaf nets of the tree.
+   * - insertion delay at SS
+     - 363.6 ps, check-clock
+     - 350 ps
+     - The models contain the actual delay. A chip that budgets its clock tree on 350 ps
+       must use the models instead.
+   * - timing of ``scan_enable``
+     - not timed, because the sign-off constraints of the first full pass held it constant in
+       both modes, and the models have no arc for it
+     - 425 ps budget in the mode ``shift``
+     - The shift constraints now leave the enable free, so the next run times it in the mode
+       ``shift``. The scan testbench now asserts the four-cycle rule, which no testbench did
+       in the first full pass, where the shift simulation kept the enable high throughout.
+       The models still have no arc for it.
+   * - views of the mode ``shift``
+     - none, the SDC view and the models of the first full pass cover the mode ``func`` only
+     - a view of each mode
+     - ``make views`` now writes ``dmr_shift.sdc`` beside ``dmr_func.sdc``. The models still
+       describe the mode ``func`` only, so scan timing at the chip has no Liberty model of the
+       macro.
+   * - IR drop with the chip's feed
+     - not analysed, sign-off assumes ideal supplies on the M7 pins
+     - 3% per rail
+     - The drop from M8 to the M7 pins adds to the block's figure.
+   * - ECO on the routed database
+     - written, not run to its end
+     -
+     - The items above stand until a later run closes them.
