@@ -49,6 +49,12 @@ export POST_DETAIL_PLACE_TCL = $(DMR_ROOT)/flow/supply_connect.tcl
 # SLVT clock buffers: the same tree in LVT reached 438 ps of insertion at SS with M5 wire
 # estimates, against the specification's 350 ps, and 386 ps in SLVT.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Leaves of at most 16 registers within 20 um kept the clock slew at TT under 60 ps. The
+# split clock gates drive their registers directly, so only the clock port's net gets a
+# tree, and the gates are its sinks like the registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+                  -macro_clustering_size 16 -macro_clustering_max_diameter 20 -clk_nets clk
 export PRE_CTS_TCL = $(DMR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DMR_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

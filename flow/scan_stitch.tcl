@@ -46,15 +46,22 @@ proc snake_order {entries band} {
 }
 
 # CLOCK GATE GROUPS
+# Each clock net is searched for its driver once, since a net can have thousands of flops.
 set groups {}
+set gate_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set gate ""
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net ne "NULL"} {
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} { set gate [[$iterm getInst] getName] }
+    set key [$clock_net getName]
+    if {![dict exists $gate_of $key]} {
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [[$iterm getInst] getName] }
+      }
+      dict set gate_of $key $gate
     }
+    set gate [dict get $gate_of $key]
   }
   lassign [$inst getLocation] x y
   dict lappend groups $gate [list $x $y $inst]
