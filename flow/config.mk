@@ -65,6 +65,11 @@ export HOLD_SLACK_MARGIN = 5
 export DMR_SDC = $(SDC_FILE)
 
 # ROUTING
+# Repairs after global routing keep 15% off the 320 ps slew limit and 10% off the
+# capacitance limits, because routed wires came out longer than their estimates and left
+# 44 pins over the slew limit in the first pass.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(DMR_ROOT)/flow/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -74,8 +74,11 @@ global_connect
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again first.
+# The split clock gates leave each enable with up to 500 gate inputs across a lane, so
+# the enables are buffered for load and slew before timing repair.
 set ::clock_tree_built 1
 source $::env(DMR_SDC)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
