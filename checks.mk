@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-CHECK_RESULTS ?= build/flow/results/asap7/dmr/base
+# The checks read the design after the ECO stage, which is the one handed off.
+CHECK_RESULTS ?= build/flow/results/asap7/dmr/eco
 CHECK_THREADS ?= 2
 
 PINS_DB ?= $(CHECK_RESULTS)/6_final.odb
@@ -10,7 +11,7 @@ VT_DB ?= $(CHECK_RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 PAIR_LIB_SLOW ?= $(or $(VIEWS_DIR),build/views)/dmr_slow.lib
 PAIR_LIB_FAST ?= $(or $(VIEWS_DIR),build/views)/dmr_fast.lib
-VIEWS_DB ?= $(CHECK_RESULTS)/6_final.odb
+VIEWS_DB ?= $(or $(VIEWS_RESULTS),$(CHECK_RESULTS))/6_final.odb
 VIEWS_SPEF ?= $(or $(VIEWS_DIR),build/views)/dmr_typ.spef
 VIEWS_SDC ?= constraints/dmr_views.sdc
 VIEWS_LIB_SS ?= $(or $(VIEWS_DIR),build/views)/dmr_slow.lib

@@ -9,7 +9,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final place-check check-floorplan ci-place
+.PHONY: synth floorplan place cts grt route final place-check check-floorplan ci-place
 
 synth:
 	$(ORFS) synth
@@ -23,6 +23,9 @@ place:
 cts:
 	$(ORFS) cts
 
+grt:
+	$(ORFS) grt
+
 route:
 	$(ORFS) route
 
@@ -35,28 +38,44 @@ place-check: place
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
-# CI runs its own variant without timing-driven global placement, which takes most of
-# the half hour of a full placement and changes none of the checks.
-CI_FLOW = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+# CI
+# The CI variant is placed only as far as its checks and the early sign-off need. Global
+# placement runs without its timing and routability passes, and flow/ci_place.tcl then
+# legalizes the cells without resizing them. Ten of the 15 cores go to the placement,
+# and the rest serve the tests and the RTL sign-off beside it.
+CI_THREADS ?= 10
+CI_FLOW = $(ORFS) FLOW_VARIANT=ci NUM_CORES=$(CI_THREADS) GPL_TIMING_DRIVEN=0 \
+	GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+
+.PHONY: ci-check-place ci-check-floorplan
 
 ci-place:
-	$(CI_FLOW) place
-	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl
-	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+	$(CI_FLOW) 3_3_place_gp
+	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_place.tcl RUN_LOG_NAME_STEM=3_ci_place
+
+ci-check-place:
+	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
+
+ci-check-floorplan:
+	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # ECO
 # The ECO is a variant of its own that starts from the routed base and its SPEF, then
 # finishes as the base does. ORFS would copy the final SDC from 5_route.sdc, which the
-# variant lacks, and the recipe copies the ECO's own SDC instead. Nets that the ECO
-# changes are repaired on placement estimates, and setup repair keeps 5 ps for their
-# new routes.
+# variant lacks, and the recipe copies the ECO's own SDC instead. The ECO swaps cells
+# between the L and SL flavours, which keeps every wire, so it needs no routing.
+# Slew buffers are off by default (ECO_MAX_BUFFERS = 0), since even three of them cost a
+# full detailed route. On the first routed design its pin access took 13 minutes on four
+# threads, and its first pass stood at 10% after six more minutes and 22 GB.
 ECO_BASE ?= $(FLOW_WORK)/results/asap7/dmr/base
 ECO_ODB ?= $(ECO_BASE)/6_final.odb
 ECO_SPEF ?= $(ECO_BASE)/6_final.spef
 ECO_THREADS ?= 4
+ECO_MAX_BUFFERS ?= 0
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmr/eco
-ECO_FLOW = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) SETUP_SLACK_MARGIN=5 \
-	ECO_ODB=$(ECO_ODB) ECO_SLOW_SPEF=$(ECO_SPEF) ECO_FAST_SPEF=$(ECO_SPEF)
+ECO_FLOW = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+	ECO_ODB=$(ECO_ODB) ECO_SLOW_SPEF=$(ECO_SPEF) ECO_FAST_SPEF=$(ECO_SPEF) \
+	ECO_MAX_BUFFERS=$(ECO_MAX_BUFFERS) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
 
 .PHONY: eco
 

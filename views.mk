@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS_DIR ?= build/views
-VIEWS_RESULTS ?= build/flow/results/asap7/dmr/base
+VIEWS_RESULTS ?= build/flow/results/asap7/dmr/eco
 VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_THREADS ?= 4

@@ -1,5 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# INPUTS
+set inputs [list $::env(ECO_ODB) $::env(DMR_SDC)]
+foreach corner $::env(CORNERS) {
+  lappend inputs $::env(ECO_[string toupper $corner]_SPEF)
+}
+foreach file $inputs {
+  if {![file readable $file] || [file size $file] == 0} {
+    error "ECO input $file is missing or empty"
+  }
+}
+
 # LOAD
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -7,6 +18,9 @@ read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+  error "$::env(ECO_ODB) holds no placed design"
+}
 
 # PARASITICS
 # The SPEF of each corner is read from the routed base (ECO_SLOW_SPEF, ECO_FAST_SPEF). An
@@ -19,20 +33,45 @@ proc read_corners {} {
 }
 
 # A path that find_timing_paths returns lives only until its next call.
-proc worst_slack {corner delay} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
+proc worst_slack {delay args} {
+  set path [lindex [find_timing_paths -path_delay $delay {*}$args] 0]
+  if {$path eq ""} {
+    return 1e30
+  }
   return [sta::time_sta_ui [$path slack]]
+}
+
+# Every pin over its slew limit, as {pin slack}, read from the tool's own report. A line
+# that is neither heading nor violation stops the stage, so that a changed report format
+# can't pass for a clean design.
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set violations {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+      error "unexpected line in the slew report: $line"
+    }
+    lappend violations $pin $slack
+  }
+  return $violations
+}
+
+proc worst_slew {} {
+  return [format "slack %.1f ps, %d pins over the limit" [sta::max_slew_check_slack] [sta::max_slew_violation_count]]
 }
 
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
-    set setup [worst_slack $corner max]
-    set hold [worst_slack $corner min]
+    set setup [worst_slack max -scenes $corner]
+    set hold [worst_slack min -scenes $corner]
     utl::info FLW 161 [format "%s, %s corner: setup slack %.1f ps, hold slack %.1f ps" $stage $corner $setup $hold]
   }
   report_tns -max -digits 1
   report_tns -min -digits 1
-  utl::info FLW 162 "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  utl::info FLW 162 "$stage: worst slew [worst_slew], [sta::max_capacitance_violation_count] pins over the capacitance limit"
 }
 
 # The port budgets count from the mean clock arrival, which needs wire parasitics. The SDC is
@@ -45,240 +84,477 @@ set_propagated_clock [all_clocks]
 read_corners
 report_corners "before ECO"
 
-# SNAPSHOT
-remove_fillers
+# CHANGE LIST
+set change_file $::env(REPORTS_DIR)/eco_changes.rpt
+set changes [open $change_file w]
+puts $changes [format "%-60s %-24s %-24s %-6s %12s %12s" instance "old master" "new master" reason "before (ps)" "after (ps)"]
+set change_count [dict create setup 0 hold 0 slew 0 buffer 0]
 
-proc placement_snapshot {block} {
+proc record_change {name old new reason before after} {
+  puts $::changes [format "%-60s %-24s %-24s %-6s %12.1f %12.1f" $name $old $new $reason $before $after]
+  flush $::changes
+  dict incr ::change_count $reason
+  utl::info FLW 170 [format "%s %s: %s to %s, %.1f to %.1f ps" $reason $name $old $new $before $after]
+}
+
+# VT SHARE
+# Counted as the project's Vt check counts, over cells with signal pins.
+set signal_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set signal 1
+    }
+  }
+  if {!$signal} continue
+  incr signal_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_limit 35.0 ;# percent of cells
+
+proc slvt_share {} {
+  return [expr {100.0 * $::slvt_cells / $::signal_cells}]
+}
+utl::info FLW 171 [format "SLVT share before ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
+
+# FLAVOUR SWAPS
+# The L and SL flavour of a cell share one layout, so a swap between them leaves every wire
+# and the SPEF valid. Clock tree cells are left alone, since a swap there moves the insertion
+# delay and skew of whole branches.
+proc twin_master {name flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem current] || $current eq $flavour} {
+    return ""
+  }
+  set twin $stem$flavour
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+proc swappable {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_master {name master} {
+  replace_cell [get_cells $name] $master
+  if {[string match *_SL $master]} {
+    incr ::slvt_cells
+  } else {
+    incr ::slvt_cells -1
+  }
+}
+
+# Cells of a path's data section, from the endpoint back to the launching register or port.
+proc path_cells {path_end} {
   set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} break
+    if {[get_property $pin is_register_clock]} break
+    set cell [string range $name 0 [expr {$slash - 1}]]
+    if {$cell ni $cells} {
+      lappend cells $cell
+    }
   }
   return $cells
 }
 
-proc connection_snapshot {block} {
-  set connections {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+proc failing_paths {delay {margin 0}} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend paths [get_full_name [$path_end pin]] [path_cells $path_end]
+  }
+  return $paths
+}
+
+# Worst slack over a cell's outputs, which covers every path through it.
+proc output_slack {name delay} {
+  set worst 1e30
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
-    dict set connections [$net getName] [lsort $pins]
   }
-  return $connections
+  return $worst
 }
 
-set cells_before [placement_snapshot $block]
-set connections_before [connection_snapshot $block]
+# A swap is kept only if it gains at least this much at its endpoint.
+set minimum_gain 0.5 ;# ps
 
-# REPAIR
-# Nets that the resizer changes get placement estimates, and the rest keep the SPEF. With
-# global-route estimates, or with buffer insertion or removal in setup repair, the resizer
-# stops on the routed database (RSZ-0074), since it can't build trees from some nets' routes.
-global_route -start_incremental
-est::set_parasitics_src placement
-repair_design_helper
-repair_timing_helper -hold
-repair_timing_helper -setup -sequence sizeup,swap,clone,split
-
-# LEFTOVER HOLD
-# Hold repair can leave a few endpoints. Each gets one hold buffer ahead of its pin, but only
-# where the setup slack at that pin leaves room for the buffer's delay at the slow corner.
-set setup_room 50 ;# ps
-set hold_count 0
-set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  lappend hold_pins [$path pin]
-}
-foreach pin [lsort -unique $hold_pins] {
-  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-  if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < $setup_room} {
-    utl::warn FLW 163 "[get_full_name $pin] misses hold and has no setup slack for a buffer"
-    continue
+# SETUP
+# Each cell of a failing path goes to SL in turn, from the endpoint back, until the endpoint
+# clears the target. A swap is undone if it gains too little or takes the hold slack through
+# the cell below zero. The target leaves a few ps for sign-off's own extraction and for
+# nets that a slew buffer reroutes.
+set setup_target 5.0 ;# ps
+set tried {}
+for {set round 1} {$round <= 4} {incr round} {
+  set kept 0
+  foreach {endpoint cells} [failing_paths max $setup_target] {
+    foreach name $cells {
+      set before [get_property [get_pins $endpoint] slack_max]
+      if {$before >= $setup_target} break
+      if {[dict exists $tried $name] || ![swappable $name]} continue
+      dict set tried $name 1
+      set old [[[$block findInst $name] getMaster] getName]
+      set new [twin_master $old SL]
+      if {$new eq ""} continue
+      if {[slvt_share] + 100.0 / $signal_cells >= $slvt_limit} {
+        utl::warn FLW 172 "SLVT share at [format %.2f [slvt_share]]%, no further swaps to SL"
+        break
+      }
+      set hold_before [output_slack $name min]
+      swap_master $name $new
+      set after [get_property [get_pins $endpoint] slack_max]
+      set hold_after [output_slack $name min]
+      if {$after - $before < $minimum_gain || $hold_after < min(0.0, $hold_before)} {
+        swap_master $name $old
+        continue
+      }
+      record_change $name $old $new setup $before $after
+      incr kept
+    }
   }
-  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
-    -buffer_name eco_hold_$hold_count -net_name eco_hold_$hold_count
-  incr hold_count
+  if {$kept == 0} break
 }
-utl::info FLW 164 "$hold_count hold buffers inserted at leftover endpoints"
-report_corners "after repair, placement estimates for changed nets"
 
-# LEGALIZATION
-# Unchanged cells are locked, except within a halo around new and resized cells. The
-# placement has few gaps as wide as a buffer, so with every neighbour locked the legalizer
-# fails on some new cells (DPL-0036). The halo grows until it succeeds.
-set dbu [$block getDbUnitsPerMicron]
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
+# HOLD
+# Each SL cell of a failing hold path goes to L, while the setup slack through the cell
+# stays above the margin at the slow corner.
+set setup_margin 10.0 ;# ps
+set tried {}
+foreach {endpoint cells} [failing_paths min] {
+  foreach name $cells {
+    set before [get_property [get_pins $endpoint] slack_min]
+    if {$before >= 0} break
+    if {[dict exists $tried $name] || ![swappable $name]} continue
+    dict set tried $name 1
+    set old [[[$block findInst $name] getMaster] getName]
+    set new [twin_master $old L]
+    if {$new eq ""} continue
+    swap_master $name $new
+    set after [get_property [get_pins $endpoint] slack_min]
+    if {$after - $before < $minimum_gain || [output_slack $name max] < $setup_margin} {
+      swap_master $name $old
+      continue
+    }
+    record_change $name $old $new hold $before $after
   }
 }
-foreach halo {2 5 20} {
-  set bin [expr {$halo * $dbu}]
-  set near {}
-  foreach inst $changed_cells {
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $bin}]
-    set row [expr {$y / $bin}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        dict set near [expr {$column + $dx}],[expr {$row + $dy}] 1
+foreach {endpoint cells} [failing_paths min] {
+  utl::warn FLW 173 [format "%s misses hold by %.1f ps, and no flavour swap on its path helps" \
+    $endpoint [expr {-[get_property [get_pins $endpoint] slack_min]}]]
+}
+
+# SLEW
+# A net over its slew limit gets the SL flavour of its driver where that lowers the worst
+# slew on the net and leaves the hold slack through the driver above zero.
+proc slew_nets {} {
+  set nets {}
+  foreach {pin slack} [slew_violations] {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {![dict exists $nets $net] || $slack < [dict get $nets $net]} {
+      dict set nets $net $slack
+    }
+  }
+  return $nets
+}
+
+# Every load pin here has the library's default limit, which the worst pin reports.
+set slew_limit [sta::max_slew_check_limit]
+
+proc net_slew_slack {names} {
+  set worst 1e30
+  foreach name $names {
+    foreach pin [sta::net_load_pins [get_nets $name]] {
+      set slack [expr {$::slew_limit - [get_property $pin slew_max]}]
+      if {$slack < $worst} {
+        set worst $slack
       }
     }
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    if {[dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  set failed [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {!$failed} break
-  if {$halo == 20} {
-    error $message
+  return $worst
+}
+
+dict for {net before} [slew_nets] {
+  foreach driver [sta::net_driver_pins [get_nets $net]] {
+    set name [get_full_name $driver]
+    if {[string first / $name] < 0} continue
+    set name [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {![swappable $name]} continue
+    set old [[[$block findInst $name] getMaster] getName]
+    set new [twin_master $old SL]
+    if {$new eq "" || [slvt_share] + 100.0 / $signal_cells >= $slvt_limit} continue
+    set hold_before [output_slack $name min]
+    swap_master $name $new
+    set after [net_slew_slack $net]
+    if {$after - $before < $minimum_gain || [output_slack $name min] < min(0.0, $hold_before)} {
+      swap_master $name $old
+      continue
+    }
+    record_change $name $old $new slew $before $after
   }
 }
-utl::info FLW 168 "[llength $changed_cells] new or resized cells legalized with a halo of $halo um"
+report_corners "after flavour swaps"
 
-# CHANGED NETS
-# Every net on a new, resized or moved cell, and every net whose pins changed, loses its
-# detailed wires, and the router connects it afresh.
-set cells_after [placement_snapshot $block]
-set touched {}
-set moved 0
-dict for {name cell} $cells_after {
-  if {[dict exists $cells_before $name]} {
-    set before [dict get $cells_before $name]
-    if {$before eq $cell} continue
-    if {[lindex $before 0] eq [lindex $cell 0]} {
-      incr moved
+# SLEW BUFFERS
+# Where a swap is not enough, the loads over the limit are split off behind a new buffer
+# placed at their centre, and only these nets and their neighbours are rerouted. This runs
+# only while there are at most ECO_MAX_BUFFERS such nets.
+set slew_left [slew_nets]
+set buffer_limit $::env(ECO_MAX_BUFFERS)
+set reroute [expr {[dict size $slew_left] > 0 && [dict size $slew_left] <= $buffer_limit}]
+if {!$reroute} {
+  dict for {net slack} $slew_left {
+    utl::warn FLW 174 [format "%s stays %.1f ps over the slew limit, with %d such nets against ECO_MAX_BUFFERS of %d" \
+      $net [expr {-$slack}] [dict size $slew_left] $buffer_limit]
+  }
+}
+
+if {$reroute} {
+  remove_fillers
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  est::set_parasitics_src placement
+
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_cell $::env(ECO_SLEW_BUFFER)
+  set buffered_nets {}
+  set index 0
+  dict for {net before} $slew_left {
+    set loads {}
+    set x 0
+    set y 0
+    foreach {pin slack} [slew_violations] {
+      if {[get_full_name [get_nets -of_objects [get_pins $pin]]] ne $net} continue
+      lappend loads [get_pins $pin]
+      set box [[[$block findITerm $pin] getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location \
+      -buffer_name eco_slew_$index -net_name eco_slew_$index
+    # The tool appends a number to both names, so the buffer is found from its loads.
+    set buffer_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    set buffer [get_full_name [lindex [sta::net_driver_pins [get_nets $buffer_net]] 0]]
+    set buffer [string range $buffer 0 [expr {[string last / $buffer] - 1}]]
+    record_change $buffer - $buffer_cell buffer $before [net_slew_slack [list $net $buffer_net]]
+    dict set buffered_nets $buffer [list $net $buffer_net]
+    incr index
+  }
+  report_corners "after slew buffers, placement estimates for changed nets"
+
+  # LEGALIZATION
+  # Unchanged cells are locked, except within a halo around new cells. The placement has
+  # few gaps as wide as a buffer, so with every neighbour locked the legalizer fails on some
+  # new cells (DPL-0036). The halo grows until it succeeds.
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      lappend changed_cells $inst
     }
   }
-  dict set touched [$block findInst $name] 1
-}
-
-# A cell beside a new or moved one gets new pin access points, and the router stops with
-# DRT-1231 where an old wire ends at a point that is gone. Its nets are rerouted too.
-set bin [expr {5 * $dbu}]
-set margin [expr {$dbu / 2}]
-set grid {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend grid [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-}
-set neighbours {}
-foreach inst [dict keys $touched] {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $margin}]
-  set right [expr {[$box xMax] + $margin}]
-  set bottom [expr {[$box yMin] - $margin}]
-  set top [expr {[$box yMax] + $margin}]
-  for {set column [expr {$left / $bin - 1}]} {$column <= $right / $bin} {incr column} {
-    for {set row [expr {$bottom / $bin - 1}]} {$row <= $top / $bin} {incr row} {
-      if {![dict exists $grid $column,$row]} continue
-      foreach other [dict get $grid $column,$row] {
-        if {[[$other getMaster] isBlock]} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < $right && [$other_box xMax] > $left && [$other_box yMin] < $top && [$other_box yMax] > $bottom} {
-          dict set neighbours $other 1
+  foreach halo {2 5 20} {
+    set bin [expr {$halo * $dbu}]
+    set near {}
+    foreach inst $changed_cells {
+      lassign [$inst getLocation] x y
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          dict set near [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}] 1
         }
       }
     }
-  }
-}
-
-set changed {}
-foreach inst [dict keys [dict merge $touched $neighbours]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      lassign [$inst getLocation] x y
+      if {[dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-  }
-}
-dict for {name pins} [connection_snapshot $block] {
-  if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
-    dict set changed $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::info FLW 165 "$moved unchanged cells moved, [dict size $neighbours] cells beside changed ones, [dict size $changed] nets, $destroyed detailed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO
-# did not touch. That net's wires are removed too and the router runs again.
-proc route_eco {block} {
-  set report $::env(REPORTS_DIR)/5_eco_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable log [list detailed_route -output_drc $report -verbose 1]} message]} break
-    if {$message ne "DRT-1231" || $attempt == 4} {
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} break
+    if {$halo == 20} {
       error $message
     }
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
-      foreach word [split $line " "] {
-        set word [string trim $word ".,:;()'\""]
-        set net NULL
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        } elseif {[$block findNet $word] ne "NULL"} {
-          set net [$block findNet $word]
-        }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          utl::info FLW 166 "DRT-1231: rerouting [$net getName]"
-          odb::dbWire_destroy [$net getWire]
+  }
+
+  # CHANGED NETS
+  # Every net on a new or moved cell loses its detailed wires, and so does every net of a
+  # cell beside one, whose old wires may miss its new pin access points (DRT-1231).
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] eq [$inst getLocation]} continue
+    dict set touched $inst 1
+  }
+  set bin [expr {5 * $dbu}]
+  set margin [expr {$dbu / 2}]
+  set grid {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend grid [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+  set neighbours {}
+  foreach inst [dict keys $touched] {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $margin}]
+    set right [expr {[$box xMax] + $margin}]
+    set bottom [expr {[$box yMin] - $margin}]
+    set top [expr {[$box yMax] + $margin}]
+    for {set column [expr {$left / $bin - 1}]} {$column <= $right / $bin} {incr column} {
+      for {set row [expr {$bottom / $bin - 1}]} {$row <= $top / $bin} {incr row} {
+        if {![dict exists $grid $column,$row]} continue
+        foreach other [dict get $grid $column,$row] {
+          if {[[$other getMaster] isBlock]} continue
+          set other_box [$other getBBox]
+          if {[$other_box xMin] < $right && [$other_box xMax] > $left && [$other_box yMin] < $top && [$other_box yMax] > $bottom} {
+            dict set neighbours $other 1
+          }
         }
       }
     }
   }
-  set handle [open $report]
-  set violations [regexp -all {violation type} [read $handle]]
-  close $handle
-  utl::info FLW 167 "detailed route: $violations DRC violations"
-}
+  set changed {}
+  foreach inst [dict keys [dict merge $touched $neighbours]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 165 "[dict size $touched] new or moved cells, [dict size $neighbours] cells beside them, [dict size $changed] nets, $destroyed detailed wires removed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-route_eco $block
+  # DETAILED ROUTE
+  # The router can stop with DRT-1231 on a pin without an access point, on a net that the
+  # ECO did not touch. That net's wires are removed too and the router runs again.
+  proc route_eco {block} {
+    set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+      set start [clock seconds]
+      if {![catch {tee -variable log [list detailed_route -output_drc $report -verbose 1]} message]} break
+      if {$message ne "DRT-1231" || $attempt == 4} {
+        error $message
+      }
+      foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
+        foreach word [split $line " "] {
+          set word [string trim $word ".,:;()'\""]
+          set net NULL
+          set iterm [$block findITerm $word]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          } elseif {[$block findNet $word] ne "NULL"} {
+            set net [$block findNet $word]
+          }
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            utl::info FLW 166 "DRT-1231: rerouting [$net getName]"
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+    }
+    set violations 0
+    if {[file exists $report]} {
+      set handle [open $report]
+      set violations [regexp -all {violation type} [read $handle]]
+      close $handle
+    }
+    utl::info FLW 167 "detailed route: $violations DRC violations after [expr {[clock seconds] - $start}] s"
+    if {$violations > 0} {
+      error "detailed route left $violations DRC violations"
+    }
+  }
 
-# Rerouted long nets can break antenna rules again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
   route_eco $block
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-if {![design_is_routed]} {
-  error "unrouted nets after the ECO"
-}
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+  # Rerouted long nets can break antenna rules again.
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    route_eco $block
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+  if {![design_is_routed]} {
+    error "unrouted nets after the ECO"
+  }
+
+  # FILL AND SUPPLIES
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
 
 # RESULT
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # The extraction comes after the database is written, since it rewrites the wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+if {$reroute} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+  }
+  dict for {buffer nets} $buffered_nets {
+    puts $changes [format "# %s, routed and extracted: slew slack %.1f ps on its input and output nets" $buffer [net_slew_slack $nets]]
+  }
 }
 report_corners "after ECO"
+
+# SUMMARY
+dict for {reason count} $change_count {
+  puts $changes "# $reason changes: $count"
+}
+foreach corner $::env(CORNERS) {
+  puts $changes [format "# %s corner after ECO: setup slack %.1f ps, hold slack %.1f ps" $corner \
+    [worst_slack max -scenes $corner] [worst_slack min -scenes $corner]]
+}
+puts $changes "# slew after ECO: [worst_slew]"
+puts $changes [format "# SLVT share after ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
+close $changes
+utl::info FLW 175 [format "ECO: %d setup, %d hold and %d slew swaps, %d slew buffers, SLVT share %.2f%%, changes in %s" \
+  [dict get $change_count setup] [dict get $change_count hold] [dict get $change_count slew] \
+  [dict get $change_count buffer] [slvt_share] $change_file]
