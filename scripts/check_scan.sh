@@ -2,7 +2,7 @@
 set -uo pipefail
 
 input=${1:-build/flow/results/asap7/dmr/base/6_final.v}
-work=build/checks/scan
+work=${SCAN_WORK:-build/checks/scan}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 if [ ! -f "$input" ]; then
@@ -61,7 +61,7 @@ iverilog -g2012 -o $work/scan.vvp -s scan_tb tb/scan_tb.sv $work/netlist.v $work
   exit 1
 }
 timeout 7200 vvp -n $work/scan.vvp $plusargs > $work/sim.log 2>&1
-grep -E '^(CHECK|chain|scan shift)' $work/sim.log || tail -5 $work/sim.log
+grep -E '^(CHECK|chain|scan shift|ERROR)' $work/sim.log || tail -5 $work/sim.log
 
 if [ $traced -eq 0 ] && grep -qx 'scan shift: PASS' $work/sim.log; then
   echo "check_scan: PASS"

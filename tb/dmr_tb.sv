@@ -14,6 +14,8 @@ module dmr_tb;
   localparam int QUIET_CYCLES = 100;
   localparam int STIMULUS_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 16384;
+  localparam int PRELUDE_SHORTEST = 200;
+  localparam int PRELUDE_LONGEST = 700;
 
   // RECORD KINDS
   localparam logic [7:0] KIND_FILL = 8'h01;
@@ -102,6 +104,10 @@ module dmr_tb;
   logic [7:0] packet_block_y;
   logic scramble_idle;
   int last_job_cycle;
+  int prelude_left;             // random start cycles still to drive
+  logic [2:0] prelude_id;
+  int prelude_words;
+  logic judging;                // off until the first reset of a random start
 
   // CREDITS
   logic awaiting_grant;
@@ -227,6 +233,10 @@ module dmr_tb;
       fail("no +test=NAME given");
     end
     scramble_idle = (test_name == "passthrough");
+    prelude_left = 0;
+    prelude_id = '0;
+    prelude_words = 0;
+    judging = 1'b1;
 
     stimulus_path = {"tests/cases/", test_name, ".stim.hex"};
     expect_path = {"tests/cases/", test_name, ".expect.hex"};
@@ -316,7 +326,24 @@ module dmr_tb;
     // first cycle. Any other case gets a reset from the testbench first.
     last_issue = RESET_CYCLES;
     reset_left = RESET_CYCLES - 1;
-    if (stimulus[0][191:184] == KIND_RESET) begin
+
+    // The reset run first drives random traffic with rst low, so that its opening reset of
+    // minimum length starts from a state that the power-up values alone would not give.
+    if (test_name == "reset") begin
+      if (stimulus[0][191:184] != KIND_RESET) begin
+        fail("the random start needs a case that opens with a reset record");
+      end
+      prelude_left = $urandom_range(PRELUDE_LONGEST, PRELUDE_SHORTEST);
+      prelude_id = 3'($urandom);
+      cycle_limit += prelude_left;
+      judging = 1'b0;
+      rst = 1'b0;
+      reset_left = 0;
+      last_issue = 0;
+      west_command_valid = 1'b1;
+      west_command_data = {1'b1, OPCODE_ENUMERATE, prelude_id, 25'd0};
+      $display("test %s: random start of %0d cycles as instance %0d", test_name, prelude_left, prelude_id);
+    end else if (stimulus[0][191:184] == KIND_RESET) begin
       if (int'(stimulus[0][15:0]) < RESET_MINIMUM) begin
         fail($sformatf("the first record resets for %0d cycles, under the minimum of %0d", stimulus[0][15:0], RESET_MINIMUM));
       end
@@ -356,6 +383,27 @@ module dmr_tb;
       expect_next = marker + 1;
     end
   endtask
+
+  // RANDOM TRAFFIC
+  // A header for the given ID (an enumerate header at the given share), or a payload word
+  function automatic logic [31:0] random_command(input logic [2:0] identity, input int enumerate_percent);
+    logic [31:0] word;
+    int draw;
+    word = $urandom;
+    draw = $urandom_range(99, 0);
+    if (draw < enumerate_percent) begin
+      word[31] = 1'b1;
+      word[30:28] = OPCODE_ENUMERATE;
+      word[27:25] = identity;
+    end else if (draw < 50) begin
+      word[31] = 1'b1;
+      word[30:28] = 3'($urandom_range(7, 1));
+      word[27:25] = identity;
+    end else begin
+      word[31] = 1'b0;
+    end
+    return word;
+  endfunction
 
   // EXPECTATION
   task automatic check_expected(input logic [63:0] word, input string what);
@@ -520,6 +568,20 @@ module dmr_tb;
 
   // OBSERVE
   task automatic observe();
+    if (cycle >= 2) begin
+      check_pass();
+    end
+
+    // The random start is judged only by the pass-through, until its first reset.
+    if (!judging) begin
+      if (result_valid && result_ready) begin
+        prelude_words++;
+      end
+      holding = 1'b0;
+      remember_inputs();
+      return;
+    end
+
     if (cycle > RESET_CYCLES + 2) begin
       if ($isunknown(result_valid)) begin
         fail("result_valid is unknown after reset");
@@ -529,13 +591,10 @@ module dmr_tb;
       end
     end
 
-    if (cycle >= 2) begin
-      check_pass();
-    end
-
-    // The first cycle of the reset register may still show a word registered before it was set.
-    if (reset_register && reset_register_before && result_valid) begin
-      fail("result_valid high while the instance is in reset");
+    // A word may still transfer at edge a+1, but result_valid is low from edge a+2 up to
+    // edge b+2, where a and b are the first and last edges that sample rst high.
+    if (reset_register_before && result_valid !== 1'b0) begin
+      fail("result_valid is not low two cycles after an edge that sampled rst high");
     end
 
     if (holding && !reset_register) begin
@@ -559,6 +618,10 @@ module dmr_tb;
       take_word(result_data);
     end
 
+    remember_inputs();
+  endtask
+
+  task automatic remember_inputs();
     reset_register_before = reset_register;
     reset_register = rst;
     previous_fill_valid = west_fill_valid;
@@ -636,6 +699,26 @@ module dmr_tb;
     fill_address = west_fill_address;
     fill_data = west_fill_data;
     command_data = west_command_data;
+
+    // RANDOM START
+    // The first word enumerates the instance, and later ones mix its own packets, fill words
+    // and other IDs' words with no regard for credits, cadence or ready.
+    if (prelude_left > 0) begin
+      west_fill_valid <= 1'($urandom);
+      west_fill_instance <= $urandom_range(1, 0) ? prelude_id : 3'($urandom);
+      west_fill_target <= 3'($urandom);
+      west_fill_address <= 8'($urandom);
+      west_fill_data <= {$urandom, $urandom, $urandom, $urandom};
+      west_command_valid <= 1'($urandom);
+      west_command_data <= random_command(prelude_id, 10);
+      result_ready <= $urandom_range(3, 0) != 0;
+      rst <= 1'b0;
+      prelude_left--;
+      last_issue = next_cycle;
+      progress = 1'b1;
+      return;
+    end
+
     // The pass-through run drives random data in idle cycles, so that only valid may qualify a word.
     if (scramble_idle) begin
       fill_instance = 3'($urandom);
@@ -706,6 +789,10 @@ module dmr_tb;
             fail($sformatf("record %0d resets for %0d cycles, under the minimum of %0d", record, entry[15:0], RESET_MINIMUM));
           end
           start_reset(int'(entry[15:0]));
+          if (!judging) begin
+            $display("test %s: random start ends at cycle %0d after %0d result words", test_name, cycle, prelude_words);
+          end
+          judging = 1'b1;
         end
 
         KIND_DRAIN: begin
@@ -733,6 +820,20 @@ module dmr_tb;
         last_issue = next_cycle + int'(entry[15:0]) - 1;
       end
       record++;
+    end
+
+    // TRAFFIC DURING RESET
+    // Every edge that samples rst high carries a fill word and a command word for any ID,
+    // which the instance must pass east and never take. The last one is an enumerate
+    // header, so that a word taken at the end of the reset would give the instance an ID.
+    if (reset_left > 0) begin
+      fill_valid = 1'b1;
+      fill_instance = 3'($urandom);
+      fill_target = 3'($urandom);
+      fill_address = 8'($urandom);
+      fill_data = {$urandom, $urandom, $urandom, $urandom};
+      command_valid = 1'b1;
+      command_data = random_command(3'($urandom), reset_left == 1 ? 100 : 40);
     end
 
     ready = 1'b1;

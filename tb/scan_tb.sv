@@ -5,9 +5,10 @@ module scan_tb;
   localparam int CHAINS = 8;
   localparam int PATTERN = 256;
   localparam int LONGEST = 8192;
+  localparam int ENABLE_HOLD = 4;   // least cycles on each side of a scan_enable change
 
   logic         clk = 1'b0;
-  logic         scan_enable = 1'b1;
+  logic         scan_enable = 1'b0;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
   logic         result_valid;
@@ -57,6 +58,29 @@ module scan_tb;
   int given_parity;
   int cycles;
   int bad;
+  int pulse;
+
+  // ENABLE HOLD
+  // The flow times scan_enable with a four-cycle setup multicycle, which is only safe while
+  // the enable keeps its value for at least four cycles before and after each change.
+  logic enable_sampled;
+  int enable_cycles = 0;
+  int enable_changes = 0;
+  int short_holds = 0;
+
+  always @(posedge clk) begin
+    if (enable_cycles > 0 && scan_enable !== enable_sampled) begin
+      enable_changes++;
+      if (enable_cycles < ENABLE_HOLD) begin
+        short_holds++;
+        $error("scan_enable held %b for %0d cycles before it changed, fewer than %0d",
+               enable_sampled, enable_cycles, ENABLE_HOLD);
+      end
+      enable_cycles = 0;
+    end
+    enable_sampled = scan_enable;
+    enable_cycles++;
+  end
 
   initial begin
     cycles = 0;
@@ -74,6 +98,18 @@ module scan_tb;
       end
       cycles = cycles > length[i] + PATTERN ? cycles : length[i] + PATTERN;
     end
+
+    // ENABLE RISE
+    // The flops start in functional mode. +enable_pulse=N raises the enable for N cycles
+    // first, which must fail the hold check when N is under four.
+    repeat (ENABLE_HOLD) @(negedge clk);
+    if ($value$plusargs("enable_pulse=%d", pulse) && pulse > 0) begin
+      scan_enable = 1'b1;
+      repeat (pulse) @(negedge clk);
+      scan_enable = 1'b0;
+      repeat (ENABLE_HOLD) @(negedge clk);
+    end
+    scan_enable = 1'b1;
 
     // SHIFT
     // Inputs change on the falling edge. The bit sampled at rising edge k reaches
@@ -98,13 +134,24 @@ module scan_tb;
       end
     end
 
+    // ENABLE FALL
+    scan_enable = 1'b0;
+    repeat (ENABLE_HOLD) @(negedge clk);
+    if (enable_cycles < ENABLE_HOLD) begin
+      short_holds++;
+      $error("scan_enable held %b for %0d cycles at the end, fewer than %0d",
+             enable_sampled, enable_cycles, ENABLE_HOLD);
+    end
+
     // VERDICT
-    bad = 0;
+    bad = short_holds;
     for (int i = 0; i < CHAINS; i++) begin
       $display("CHECK scan_chain%0d_bits_delivered %0d", i, matched[i]);
       if (failed[i] != 0 || matched[i] != PATTERN)
         bad++;
     end
+    $display("CHECK scan_enable_changes %0d", enable_changes);
+    $display("CHECK scan_enable_short_holds %0d", short_holds);
     $display("scan shift: %s", bad ? "FAIL" : "PASS");
     $finish;
   end
