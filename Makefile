@@ -10,7 +10,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 
-.PHONY: all test model-test cases cases-check bench lint signoff-ci early signoff signoff-run own-checks clean
+.PHONY: all test model-test cases cases-check bench lint signoff-ci early signoff signoff-run own-checks picture clean
 
 all: test
 
@@ -74,6 +74,12 @@ signoff-run:
 	signoff run signoff/dmr.toml --record --out build/signoff/dmr
 
 own-checks: checks check-floorplan
+
+# The README's picture, from the layout that is handed off
+PICTURE_RESULTS ?= build/flow/results/asap7/dmr/eco
+picture:
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(PICTURE_RESULTS)/6_final.def \
+	  $(PICTURE_RESULTS)/6_final.gds $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef runs/route.png
 
 -include flow.mk
 include checks.mk
