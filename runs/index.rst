@@ -26,7 +26,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - 16,906
-     - 01_trial_synthesis.rst
+     - *Trial synthesis and the choice of L*
    * - first placement, scan_enable single cycle
      - 00:38 snapshot
      - placement
@@ -36,7 +36,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - 
-     - 03_placement.rst
+     - *First placement at full size*
    * - placement
      - 2d44944
      - placement
@@ -46,7 +46,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0
      - 
      - 19,640
-     - 03_placement.rst
+     - *First placement at full size*
    * - clock tree
      - 2d44944
      - clock tree, failed in hold repair
@@ -56,7 +56,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - 
-     - 04_clock_tree.rst
+     - *First clock tree attempt*
    * - placement, lane fix (6 threads)
      - 01c9552
      - placement
@@ -66,7 +66,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - 18,842
-     - 03_placement.rst
+     - *First placement at full size*
    * - clock tree, chains by clock gate, hold margin 5 ps (6 threads)
      - 01c9552
      - clock tree
@@ -76,7 +76,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - 
-     - 04_clock_tree.rst
+     - *First clock tree attempt*
    * - placement, per-row half select (6 threads)
      - fbfa306
      - placement
@@ -86,7 +86,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - 18,810
-     - 03_placement.rst
+     - *First placement at full size*
    * - global route on the clock tree run
      - 01c9552, flow of efe8f5e
      - global route (detailed route stopped at the end of the session)
@@ -96,7 +96,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0
      - 
      - 
-     - 04_clock_tree.rst
+     - *First clock tree attempt*
    * - first full pass: placement
      - 649d92f
      - placement
@@ -106,7 +106,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      -
      -
      - 18,810
-     - 06_first_full_pass.rst
+     - *First full pass*
    * - first full pass: clock tree, SLVT buffers, gates at their flops' centre
      - 649d92f
      - clock tree
@@ -116,7 +116,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      -
      -
      -
-     - 05_clock_tree_options.rst
+     - *Clock tree options*
    * - first full pass: routing and final (flow report, one SPEF)
      - 649d92f
      - GDS
@@ -126,7 +126,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0
      - 0 (router)
      - 19,834
-     - 06_first_full_pass.rst
+     - *First full pass*
    * - first full pass: whole sign-off
      - 649d92f, signoff of 0b7015f
      - sign-off, FAIL (stale pending rows) with slack, electrical and clocks open
@@ -136,7 +136,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0
      - 0 (deck on 103 of 512 windows)
      - 19,690
-     - 06_first_full_pass.rst
+     - *First full pass*
    * - first full pass: second whole sign-off, pending list corrected
      - 649d92f, signoff of 8d66e1e
      - sign-off, OPEN (slack, electrical, clocks)
@@ -146,4 +146,74 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0
      - 0 (deck on 103 of 512 windows)
      - 19,690
-     - 06_first_full_pass.rst
+     - *First full pass*
+   * - closure run: placement
+     - 8b217d9, flow of 54eec9e
+     - placement
+     - +16.4
+     - 0.00
+     -
+     -
+     -
+     -
+     - *Closure run*
+   * - clock tree experiments on the first pass's placement (e1 to e7)
+     - 649d92f placement, flow of 2cfe1e7
+     - clock tree alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Clock gate split*
+   * - closure run: clock tree with split gates
+     - 8b217d9, flow of ac33752
+     - clock tree
+     - +0.05
+     - 0.00
+     - 0 violations
+     -
+     -
+     -
+     - *Clock gate split*
+   * - closure run: global route
+     - 8b217d9, flow of ac33752
+     - global route
+     - -1.9
+     - -0.01
+     - 0 violations
+     - 0
+     -
+     -
+     - *Closure run*
+   * - closure run: routing and final (flow report, one SPEF)
+     - 8b217d9, flow of ac33752
+     - GDS
+     - -30.5
+     - -2.92
+     - -2.5
+     - 0
+     - 0 (router)
+     -
+     - *Closure run*
+   * - closure run: ECO stage, flavour swaps
+     - 8b217d9, ECO of ae03e42
+     - GDS
+     - +10.1
+     - 0.00
+     - -2.5
+     - 0
+     - 0 (router)
+     -
+     - *Closure run*
+   * - closure run: whole sign-off on the ECO's result
+     - 8b217d9, signoff of this commit
+     - sign-off, OPEN (slack, electrical)
+     - +10.1
+     - 0.00
+     - -2.5 at FF
+     - 0
+     - 0 (deck)
+     - 20,682
+     - *Closure run*
