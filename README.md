@@ -7,52 +7,53 @@ AVS2 rules), tries 25 quarter-pel deltas, scores each bi-predicted candidate by 
 the source block, and returns the direct-mode cost, the best delta, both refined vectors and
 the best cost. Six SRAM macros hold the collocated vectors and the reference windows.
 
-![routed dmr](runs/route.png)
+<img src="runs/route.png" alt="routed dmr" width="240">
 
-The picture is the routed design of the first full pass (runs/06_first_full_pass.rst): SRAM
-columns on the west and east edges, the keep-out at the northeast corner, filler cells hidden.
+The picture is the final layout of the closure run: the SRAMs in blue on the west and east
+edges, the keep-out for the process monitor in red at the northeast corner, and the pins in
+yellow (the bus pins at mid-height on both long edges, the result, clock, reset and scan pins
+on the south edge). `make picture` draws it from the layout that is handed off.
 
-**The design is not signed off.** The first full pass (flow of 649d92f on the RTL of fbfa306)
-reached GDS with no routing or DRC violation, and the whole `signoff` run in the modes `func`
-and `shift` passes every check but three: setup misses by 28.7 ps at SS on 25 endpoints and
-hold by up to 9.4 ps on a few scan input paths (slack), 44 pins exceed the slew limit and
-7 scan ports have no buffer (electrical), and the clock slew at TT exceeds 60 ps at 2,142
-register clock pins (clocks). Clock insertion at SS is 363.6 ps against 350 ps. The first whole run
-said `SIGNOFF FAIL`, because the pending list still named checks that it passed. With the
-list corrected, a second whole run on the same files gave `SIGNOFF OPEN`: 26 checks pass,
-and slack, electrical and clocks are open. Open items stand in `signoff/pending`.
+**The design is not signed off.** Sign-off is the machine's `signoff` command, which this
+project needs and does not contain, and only its `SIGNOFF PASS` is signed off. The closure run
+(run record *Closure run*: RTL of 8b217d9, flow of ac33752, ECO stage of ae03e42, sign-off
+configuration of bd679fe) gave `SIGNOFF OPEN`: 26 checks pass, and two are open. Hold misses
+by 2.5 ps at FF on 5 endpoints, four of them scan links, and 33 pins on two nets exceed the
+slew limit at FF by up to 13.9 ps. Both stand in `signoff/pending`. Every own check passes.
+Release 1.0 has not been made: it waits for one `make signoff` from a clean checkout.
 
 ## Targets and results
 
-Figures of the first full pass come from runs/06_first_full_pass.rst (flow of 649d92f,
-`signoff` run with the configuration of 0b7015f).
+Unless the row says otherwise, the figures come from the closure run's whole `signoff run
+--record` and own checks on the ECO stage's result (commit bd679fe records them).
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| block cadence (bench_block_cycles) | at most 400 cycles | 400 | whole sign-off, fbfa306 RTL |
-| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | whole sign-off, fbfa306 RTL |
-| best result latency (bench_result_cycles) | at most 464 | 449 | whole sign-off, fbfa306 RTL |
-| pass-through (bench_pass_cycles) | exactly 1 | 1 | whole sign-off, fbfa306 RTL |
-| bench, coverage, mutants, gate-level simulation | pass | pass | whole sign-off, first full pass |
-| cells | about 50,000 (estimate); locked limit 100,000 | 124,529 after synthesis, 129,230 placed | whole sign-off, first full pass |
-| starting utilization | 54% | 53.4% | check-floorplan, first full pass |
-| setup at SS, routed | 0 | -28.7 ps, 25 endpoints (TNS -0.255 ns) | whole sign-off, first full pass |
-| hold, routed | 0 | -9.4 ps at SS, -3.8 ps at FF (scan_in paths) | whole sign-off, first full pass |
-| slew | 320 ps | 346 ps worst, 44 pins at SS | whole sign-off, first full pass |
-| clock slew at TT | 60 ps | 141 ps, 2,142 pins over | whole sign-off, first full pass |
-| clock insertion at SS | at most 350 ps | 363.6 ps (FF 255.4 ps) | check-clock, first full pass |
-| clock skew at SS | at most 80 ps | 66.2 ps (FF 59.2 ps) | check-clock, first full pass |
-| SLVT share | at most 35% | 6.6% of cells | check-vt, first full pass |
-| static IR drop | 3% per rail | 0.54% (3.8 mV) | whole sign-off, first full pass |
-| routing, DRC, LVS, antennas | clean | clean (DRC on 103 of 512 windows, as signoff samples) | whole sign-off, first full pass |
-| west/east pins (exit criterion 2) | match | 176 pairs matched | check-pins, first full pass |
-| abutted pair (exit criterion 3) | meet | setup +374.7 ps at SS, hold +113.8 ps at FF | check-pair, first full pass |
-| views against the macro | within 10 ps | within 0.7 ps at SS, TT and FF | check-views, first full pass |
-| power at 943 ps | none | 88.8 mW on the workload run | whole sign-off, first full pass |
+| block cadence (bench_block_cycles) | at most 400 cycles | 400 | closure run, sign-off |
+| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | closure run, sign-off |
+| best result latency (bench_result_cycles) | at most 464 | 449 | closure run, sign-off |
+| pass-through (bench_pass_cycles) | exactly 1 | 1 | closure run, sign-off |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | closure run, sign-off |
+| cells | locked limit 250,000 | 125,976 after synthesis, 132,347 placed | closure run, sign-off |
+| die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | closure run, sign-off |
+| starting utilization | 54% | 53.7% | closure run, check-floorplan |
+| setup at SS, FF, TT, both modes | 0 | +10.1 ps at func/SS | closure run, sign-off |
+| hold | 0 | **-2.5 ps at FF, 5 endpoints (open)**; +4.1 ps at TT, +13.3 ps at SS | closure run, sign-off |
+| slew | 320 ps | **334 ps at FF on 33 pins (open)**; SS and TT pass | closure run, sign-off |
+| clock slew at TT | 60 ps | 32.6 ps | closure run, sign-off |
+| clock insertion at SS | at most 350 ps | 316.8 ps (FF 218.4 ps) | closure run, check-clock |
+| clock skew at SS | at most 80 ps | 66.0 ps (FF 47.4 ps) | closure run, check-clock |
+| SLVT share | at most 35% | 7.9% of cells | closure run, check-vt |
+| static IR drop | 3% per rail | 0.60% (4.2 mV) on VSS | closure run, sign-off |
+| routing, DRC, LVS | clean | clean (DRC as signoff samples it) | closure run, sign-off |
+| west/east pins (exit criterion 2) | match | 176 pairs matched | closure run, check-pins |
+| abutted pair (exit criterion 3) | meet | setup +385.2 ps at SS, hold +113.5 ps at FF | closure run, check-pair |
+| views against the macro | within 10 ps | within 0.3 ps at SS, TT and FF, 870 arcs each | closure run, check-views |
+| power at 943 ps | none | 96.5 mW on the workload run at TT | closure run, sign-off |
 
-The run table is `runs/index.rst`. `runs/signoff.csv` is generated: `signoff run --record`
-(`make signoff-run`) writes it with the main figures of a whole run. There is one level, so flat timing across a hierarchy
-does not apply.
+The run table is `runs/index.rst`, with a record for each decisive run. `runs/signoff.csv` is
+generated: `signoff run --record` (`make signoff-run`) writes it with the main figures of a
+whole run. There is one level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -61,18 +62,18 @@ does not apply.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench, the SRAM and clock-gate simulation models, the four-state and scan testbenches |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | ORFS settings and Tcl hooks: floorplan, macros, pins, power grid, scan, clock tree |
-| `scripts/` | own checks for the targets that `signoff` does not measure |
+| `constraints/` | SDC for the modes `func` and `shift`, the flow's SDC and the SDC of the timing views |
+| `flow/` | ORFS settings and Tcl hooks: floorplan, macros, pins, power grid, scan, clock gates and tree, ECO |
+| `scripts/` | own checks for the targets that `signoff` does not measure, the views and the picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
 ## Tools
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with its ASAP7
-platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and Python 3 with
-pytest. `.ci/run` installs what the machine lacks.
+platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout's Python
+module and Python 3 with pytest. `.ci/run` installs what the machine lacks.
 
 ## Use
 
@@ -86,20 +87,22 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff-ci` | `signoff run` of lock, design, bench, mutants and coverage |
-| `make signoff` | the whole flow from the RTL to GDS, the hand-off views, `signoff run` with `--record`, and every own check; it fails if any of them fails |
-| `make -f flow.mk synth floorplan place cts route final` | the flow, one database a stage under `build/flow/` |
-| `make views` | hand-off views of the final layout under `build/views/`: GDS, LEF abstract, netlist, SDC, SPEF, and Liberty at SS, TT and FF |
-| `make ci-place` | the CI variant of the flow through placement, with its checks |
-| `make early` | `signoff run --early` on the CI placement |
+| `make signoff` | the whole flow from the RTL to GDS, the ECO stage, the hand-off views, `signoff run` with `--record`, and every own check; it fails if any of them fails |
+| `make -f flow.mk synth floorplan place cts grt route final eco` | the flow, one database a stage under `build/flow/`; `eco` writes the variant `eco` that is handed off |
+| `make views` | hand-off views of the final layout under `build/views/`: GDS, LEF abstract, netlist, the SDC of each mode, SPEF, and Liberty at SS, TT and FF |
 | `make own-checks` | the own checks on the final layout: pins, clock, Vt, four-state, scan, pair, views and floorplan |
+| `make picture` | the layout picture above |
+| `make signoff-ci` | `signoff run` of lock, design, bench, mutants and coverage |
+| `make ci-place` | the CI variant of the flow, through legalised global placement |
+| `make ci-check-place`, `make ci-check-floorplan` | the placement and floorplan checks on the CI placement |
+| `make early` | `signoff run --early` on the CI placement |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain
-folder elsewhere.
+folder elsewhere. The chip team's notes are in doc/integration.rst.
 
 ## RTL freeze
 
-RTL freeze is declared at commit fbfa306, the last commit that changed `rtl/`. The frozen
-floorplan and cell count are in doc/spec.rst (RTL freeze). From here on an RTL change needs a
-reason from a report, the design review or a failing test.
+RTL freeze was declared at commit fbfa306. One change followed it, with its reason from the
+first full pass: the lane-wide select registers were copied per column (row V1 of the design
+review, commit 8b217d9). The frozen floorplan is in doc/spec.rst (RTL freeze).
