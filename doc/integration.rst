@@ -9,11 +9,12 @@ of them on the way east. Each instance has its result stream, clock, reset and s
 south edge, which faces the mode decision of its core.
 
 What the ports do is specified in *dmr interface*, and these notes refer to its sections by
-title. The macro is not signed off. Every figure below comes from the first full pass, the flow
-of commit 649d92f on the RTL of fbfa306, and from its second whole ``signoff`` run, whose
-verdict was ``SIGNOFF OPEN``. Pin and strap positions stand in the tables of their sections and
-the measured figures in the two tables at the end, Figures and Open items, so that a later run
-can replace them row by row.
+title. The macro is not signed off. Every figure below comes from the closure run (run record
+*Closure run*), which took the RTL of commit 8b217d9 through the flow of ac33752 and the ECO
+stage of ae03e42, and from the whole ``signoff`` run on its result with the sign-off
+configuration of bd679fe, whose verdict was ``SIGNOFF OPEN``. Pin and strap positions stand in
+the tables of their sections and the measured figures in the tables at the end, so that a later
+run can replace them row by row.
 
 Placement
 =========
@@ -36,9 +37,9 @@ alternate M6 tracks, 0.128 um apart, with wider gaps where an M6 power strap mee
 Their centres lie on the macro's M6 track grid, 16 nm plus a multiple of 64 nm above the
 origin.
 
-In the abstract of the first full pass the band runs from 120.0 to 146.4 um above the south
-edge, beside the list-0 window SRAMs and far below the keep-out. The bits of each bus rise in
-index order.
+In the abstract of the closure run the band runs from 120.0 to 146.4 um above the south edge,
+beside the list-0 window SRAMs and far below the keep-out. The pin shapes in the DEF of that run
+are the same. The bits of each bus rise in index order.
 
 =========================  =====  ==========================  ============================
 bus (``west_``/``east_``)  bits   lower edge of bit 0 (um)    lower edge of top bit (um)
@@ -60,7 +61,7 @@ South pins
 
 The south pins are on M5, 0.024 um wide and 0.5 um deep, about 0.48 um apart within a group
 and further where an M5 strap passes. They all stand between the two collocated SRAMs. The
-positions are those of the abstract of the first full pass.
+positions are those of the abstract of the closure run, and its DEF agrees with them.
 
 ======================================  ==============================
 pins, from the west                     pin centres, x (um)
@@ -79,7 +80,7 @@ Power
 =====
 
 The block grid ends on M7, and its vertical M7 straps are the supply pins. The table gives the
-straps of the first full pass.
+straps of the closure run, which are the same in its abstract and its DEF.
 
 =====================  ===============================================================
 item                   value
@@ -117,7 +118,9 @@ Clock and port timing
 ``clk`` enters at the centre of the south edge. It runs at 943 ps in the mode ``func`` and at
 4 ns in the mode ``shift``, and all registers take the rising edge. Inside, a trunk of SLVT
 buffers carries the clock from the pin to the root of the register tree, and the SRAM clock
-pins and the clock gates hang on that tree.
+pins and the clock gates hang on that tree. The clock gates of the RTL are split into copies
+that each drive at most 16 of their registers within 25 um, with no tree below them, so the
+closure run has 4,344 gates.
 
 We state the insertion delay in two ways. The mean arrival at the port registers is what
 the port budgets count from. The latest arrival at any register or SRAM clock pin is the
@@ -186,22 +189,20 @@ Scan
 
 Every flop is a scan flop, stitched by location into eight chains that run from ``scan_in[i]``
 to ``scan_out[i]``. The chains shift at 4 ns (250 MHz) in the mode ``shift``. The table gives
-the chains of the first full pass, as check-scan traced them in the netlist view.
+the chains of the closure run, as check-scan traced them in the netlist view.
 
-================================  ==============================================
-item                              value
-================================  ==============================================
-chains                            8
-flops per chain                   3,060 (24,480 in all)
-inversion from input to output    none, the inversions of each chain are even
-shift clock                       4 ns
-================================  ==============================================
+================================  ===========================  =========================
+item                              chains 0, 2 and 5            chains 1, 3, 4, 6 and 7
+================================  ===========================  =========================
+flops per chain                   3,070                        3,071
+inversion from input to output    none                         one
+================================  ===========================  =========================
 
-ASAP7 scan flops have only a QN output, so each stage inverts. A chain with an even number
-of flops, like every chain of the first full pass, does not invert. A bit leaves ``scan_out[i]``
-as it entered ``scan_in[i]``, one chain length later, and the flops along the chain hold it
-alternately inverted. The pattern generator takes the polarity of each flop from the netlist
-view.
+The eight chains hold 24,565 flops in all. ASAP7 scan flops have only a QN output, so each
+stage inverts, and check-scan found no other inversion on any chain. A chain of even length
+delivers a bit at ``scan_out[i]`` as it entered ``scan_in[i]``, one chain length later, and a
+chain of odd length delivers it inverted. The flops along a chain hold the bit alternately
+inverted. The pattern generator takes the polarity of each flop from the netlist view.
 
 ``scan_enable`` has these rules:
 
@@ -212,9 +213,27 @@ view.
 - It changes only between shifts, and holds its value for at least four clock cycles before
   and after each change. The scan testbench asserts this at every change of the enable.
 - The flow gives its paths four cycles of the functional clock, which is no looser than one
-  cycle of the shift clock. Sign-off and ``dmr_shift.sdc`` time them in the mode ``shift``
-  from the next run on. The constraints of the first full pass held the enable at 1 in that
-  mode, so its paths were not timed there.
+  cycle of the shift clock. Sign-off and ``dmr_shift.sdc`` time them in the mode ``shift``.
+
+Worst slack of the ``scan_enable`` paths in the mode ``shift``, from sign-off of the closure
+run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - endpoints
+     - SS, setup and hold (ps)
+     - TT, setup and hold (ps)
+     - FF, setup and hold (ps)
+   * - SE pins of the scan flops (24,565)
+     - +2,266.4, +98.1
+     - +2,631.4, +77.1
+     - +2,806.7, +64.5
+   * - test enables of the clock gates (4,344)
+     - +2,114.6, +261.9
+     - +2,345.4, +187.0
+     - +2,473.0, +138.2
 
 During a shift the east outputs, ``result_valid`` and ``result_data`` carry chain contents. The
 east neighbour shifts at the same time, and mode decision must ignore the result stream until
@@ -244,7 +263,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the final layout under ``build/views/``. It reads the
-database and GDS of the main flow run unless ``VIEWS_RESULTS`` names another.
+database and GDS that the ECO stage of the main flow run leaves in
+``build/flow/results/asap7/dmr/eco`` unless ``VIEWS_RESULTS`` names another.
 
 .. list-table::
    :header-rows: 1
@@ -289,62 +309,67 @@ database and GDS of the main flow run unless ``VIEWS_RESULTS`` names another.
 Figures
 =======
 
-Each row names the run and the check that made it. "Sign-off" is the second whole ``signoff``
-run on the first full pass, and the other checks are the project's scripts, run on the
-final database of that pass or on its views.
+Every row comes from the closure run. "Sign-off" is its whole ``signoff`` run, and the other
+checks are the project's scripts, run on the ECO stage's final database or on the views made
+from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 32 28
+   :widths: 40 36 24
 
    * - figure
      - value
-     - run and check
+     - check
+   * - setup slack in the mode ``func``, SS
+     - +10.1 ps
+     - sign-off
    * - mean clock arrival at the port registers
-     - 305.3 ps at SS, 240.3 ps at TT, 205.4 ps at FF
-     - first full pass, sign-off
-   * - largest distance of a port register clock from the mean, SS
-     - 14.3 ps (limit 47.15 ps)
-     - first full pass, sign-off
-   * - latest clock arrival (insertion delay), FF
-     - 255.4 ps, TT not measured
-     - first full pass, check-clock
+     - 270.7 ps at SS, 214.7 ps at TT, 184.8 ps at FF
+     - sign-off
+   * - largest distance of a port register clock from the mean
+     - 17.0 ps at SS, 14.0 ps at TT, 12.6 ps at FF (limit 47.15 ps)
+     - sign-off
+   * - latest clock arrival (insertion delay)
+     - 316.8 ps at SS, 252.5 ps at TT, 218.4 ps at FF (limit 350 ps)
+     - check-clock, with the flow's SPEF
    * - clock skew over all register and SRAM clock pins
-     - 66.2 ps at SS, 59.2 ps at FF (limit 80 ps)
-     - first full pass, check-clock
+     - 66.0 ps at SS, 53.7 ps at TT, 47.4 ps at FF (limit 80 ps)
+     - check-clock, with the flow's SPEF
+   * - clock slew at the register clock pins, TT
+     - 32.6 ps, none of 24,565 pins over (limit 60 ps)
+     - sign-off
    * - ``clk`` pin capacitance in the models
-     - 9.4 fF at SS, 9.6 fF at TT, 9.9 fF at FF
-     - first full pass, views
+     - 9.6 fF at SS, 9.8 fF at TT, 10.1 fF at FF
+     - views
    * - abutted pair, 176 chained paths
-     - setup slack +374.7 ps at SS, hold slack +113.8 ps at FF
-     - first full pass, check-pair
+     - setup slack +385.2 ps at SS, hold slack +113.5 ps at FF
+     - check-pair
    * - models against the macro's timing, 870 port figures a corner
-     - within 0.7 ps at SS, 0.4 ps at TT, 0.3 ps at FF (limit 10 ps)
-     - first full pass, check-views
+     - within 0.2 ps at SS, 0.3 ps at TT, 0.2 ps at FF (limit 10 ps)
+     - check-views
    * - west and east pin pairs
      - 176 matched, no fault, on the final database and on the abstract
-     - first full pass, check-pins
+     - check-pins
    * - abstract over M1 to M4
      - 100% covered outside the keep-out, nothing inside
-     - first full pass, check_abstract
+     - check_abstract
    * - scan shift simulation of the netlist view
-     - 256 bits through each of the 8 chains at 4 ns
-     - first full pass, check-scan
-   * - setup slack in the mode ``shift``, SS
-     - +3,028 ps, with ``scan_enable`` held at 1
-     - first full pass, sign-off
+     - 256 bits through each of the 8 chains at 4 ns, no short hold of ``scan_enable``
+     - check-scan
    * - static IR drop (estimate)
-     - VDD 0.54% (3.78 mV), VSS 0.475% (3.32 mV), limit 3%
-     - first full pass, sign-off
+     - VDD 0.557% (3.90 mV), VSS 0.604% (4.23 mV), limit 3%
+     - sign-off
    * - power on the workload run, TT, 943 ps (estimate)
-     - 88.8 mW, of it 33.9 mW in the SRAMs and 14.4 mW in the clock
-     - first full pass, sign-off
+     - 96.5 mW, of it 34.0 mW in the SRAMs and 22.8 mW in the clock
+     - sign-off
    * - routing, DRC, LVS
      - clean, with DRC on the 103 of 512 windows that sign-off samples and LVS on metal and
        vias only
-     - first full pass, sign-off
+     - sign-off
 
-Worst port slack in the mode ``func``, by port group:
+The clock check ran at SS and FF in both modes and at TT in the mode ``func``.
+
+Worst port slack in the mode ``func``, by port group, from sign-off of the closure run:
 
 .. list-table::
    :header-rows: 1
@@ -354,29 +379,29 @@ Worst port slack in the mode ``func``, by port group:
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``west_*``
-     - 283.3
-     - 5.8
+     - 260.7
+     - 8.1
    * - ``east_*``
-     - 277.3
-     - 74.3
+     - 249.6
+     - 75.1
    * - ``result_ready``
-     - 96.7
-     - 12.6
+     - 103.4
+     - 30.9
    * - ``rst``
-     - 312.3
-     - 17.5
+     - 329.2
+     - 13.8
    * - ``scan_in``
-     - 234.4
-     - open item
+     - 193.1
+     - 9.8
    * - ``result_valid``, ``result_data``
-     - 267.5
-     - 51.6
+     - 268.0
+     - 50.7
    * - ``scan_out``
-     - 182.1
-     - 80.1
+     - 149.7
+     - 76.3
 
-These come from the first full pass, sign-off. Hold is worst at FF for all groups but
-``scan_in``.
+Setup is worst at SS and hold at FF for every group. The mode ``shift`` gives the same hold
+slack on these ports.
 
 Port arcs of the models, from the ``clk`` pin, at 3 fF on the east outputs and 10 fF on the
 south outputs:
@@ -390,91 +415,73 @@ south outputs:
      - TT (ps)
      - FF (ps)
    * - ``west_*``, setup and hold
-     - -51.7, 231.7
-     - -62.1, 187.2
-     - -68.3, 166.0
+     - 8.8, 188.2
+     - -19.8, 156.8
+     - -35.5, 142.2
    * - ``rst``, ``result_ready``, setup and hold
-     - 25.3, 212.0
-     - -4.9, 177.6
-     - -8.7, 162.0
+     - 56.3, 190.7
+     - 22.4, 160.8
+     - 7.6, 142.2
    * - ``scan_in``, setup and hold
-     - -112.9, 284.9
-     - -73.4, 217.8
-     - -56.5, 183.7
+     - -24.2, 205.1
+     - -19.9, 163.1
+     - -21.7, 144.7
    * - ``east_*``, latest and earliest output
-     - 593.9, 452.0
-     - 438.4, 345.9
-     - 354.4, 285.5
+     - 585.3, 412.6
+     - 433.1, 319.5
+     - 345.3, 265.7
    * - ``result_valid``, ``result_data``, latest and earliest output
-     - 513.1, 406.9
-     - 382.8, 313.8
-     - 311.1, 261.5
+     - 477.5, 373.4
+     - 354.6, 287.9
+     - 286.9, 240.0
    * - ``scan_out``, latest and earliest output
-     - 594.7, 429.0
-     - 486.1, 341.1
-     - 425.8, 291.8
+     - 590.0, 431.4
+     - 454.3, 326.9
+     - 382.0, 267.2
 
-Each value is the worst of its group, from the views of the first full pass.
+Each value is the worst of its group, from the views of the closure run. ``scan_enable`` has
+no arc in the models.
 
 Open items
 ==========
 
+Sign-off of the closure run leaves two checks open, ``slack`` and ``electrical``, each for one
+miss at FF.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 14 32
+   :widths: 18 34 12 36
 
    * - item
-     - figure (first full pass)
+     - figure (closure run, sign-off)
      - limit
      - effect on the chip
-   * - setup at SS
-     - -28.7 ps on 25 of 49,823 endpoints, TNS -0.255 ns, sign-off
+   * - hold at FF
+     - -2.5 ps on 5 endpoints, 5.2 ps in all, the same in both modes
      - 0 ps
-     - The macro does not yet run at 943 ps at SS. The paths are internal, from a select
-       register of the interpolator with about 200 loads, so the port arcs stand.
-   * - hold on ``scan_in`` paths
-     - -9.4 ps at SS, -5.1 ps at TT, -3.8 ps at FF, worst from ``scan_in[0]``, sign-off
-     - 0 ps
-     - The miss is the same in both modes. The models carry it in the hold time of
-       ``scan_in``, so chip timing with them shows the margin that the chip must add.
-   * - scan ports without a buffer
-     - 7 ports (``scan_in`` 0, 2, 3 and 5, ``scan_out`` 0, 5 and 7), sign-off. The SS model
-       gives ``scan_in[2]`` 28.4 fF.
-     - buffered
-     - The chip's scan drivers see the wire and the first flop directly. The chains are
-       stitched after the flow buffers the ports.
-   * - slew
-     - 44 pins over at SS (35 at TT, 64 at FF), worst 346 ps, sign-off
+     - The paths are internal, so the port arcs stand. Four endpoints are scan links from a QN
+       output straight to the next SI, one in SATD and three in lane 1, and the fifth is a D
+       input in lane 1. A flavour swap cannot mend them, and the ECO stage adds no delay
+       cells.
+   * - slew at FF
+     - 33 pins over on two nets, worst 333.9 ps. SS and TT pass, with 312.8 and 316.9 ps at
+       the same pin.
      - 320 ps
-     - Internal, on the same select nets as the setup miss.
-   * - clock slew at TT
-     - 141.3 ps, 2,142 of 24,480 register clock pins over, sign-off
-     - 60 ps
-     - Internal, on heavily loaded leaf nets of the tree.
-   * - insertion delay at SS
-     - 363.6 ps, check-clock
-     - 350 ps
-     - The models contain the actual delay. A chip that budgets its clock tree on 350 ps
-       must use the models instead.
-   * - timing of ``scan_enable``
-     - not timed, because the sign-off constraints of the first full pass held it constant in
-       both modes, and the models have no arc for it
-     - 425 ps budget in the mode ``shift``
-     - The shift constraints now leave the enable free, so the next run times it in the mode
-       ``shift``. The scan testbench now asserts the four-cycle rule, which no testbench did
-       in the first full pass, where the shift simulation kept the enable high throughout.
-       The models still have no arc for it.
-   * - views of the mode ``shift``
-     - none, the SDC view and the models of the first full pass cover the mode ``func`` only
-     - a view of each mode
-     - ``make views`` now writes ``dmr_shift.sdc`` beside ``dmr_func.sdc``. The models still
-       describe the mode ``func`` only, so scan timing at the chip has no Liberty model of the
-       macro.
-   * - IR drop with the chip's feed
-     - not analysed, sign-off assumes ideal supplies on the M7 pins
-     - 3% per rail
-     - The drop from M8 to the M7 pins adds to the block's figure.
-   * - ECO on the routed database
-     - written, not run to its end
-     -
-     - The items above stand until a later run closes them.
+     - Internal. 18 pins are logic inputs on the net of ``place10226``. The other 15 are test
+       enables of lane 1's clock gates on a branch of the ``scan_enable`` tree (driver
+       ``wire13472``), and the ``scan_enable`` slack in section Scan already includes their
+       slow transition.
+
+Not measured
+------------
+
+- IR drop with the chip's feed. Sign-off assumes ideal supplies on the M7 pins, and the drop
+  from M8 to those pins adds to the block's figure.
+- Scan timing at the chip through the models. They describe the mode ``func`` only and have
+  no arc for ``scan_enable``, so the mode ``shift`` can be timed only flat, with ``dmr.v``,
+  the SPEF and ``dmr_shift.sdc``.
+- DRC outside the 103 sampled windows, LVS of the devices (the kit has no LVS deck) and
+  antennas (the kit has no antenna rules).
+- Glitch power. The activity comes from a simulation without cell delays.
+- A build from a clean checkout. The closure run was built stage by stage in a build folder
+  with the ECO stage's buffer step off, not by one ``make signoff``.

@@ -264,8 +264,8 @@ Clocks, reset and modes
 =======================
 
 - One clock, ``clk``, enters at the centre of the south edge. The block has no other clock,
-  so it has no clock-domain crossing. The modes are ``func`` (943 ps) and ``shift`` (4 ns,
-  ``scan_enable`` = 1).
+  so it has no clock-domain crossing. The modes are ``func`` (943 ps, ``scan_enable`` held at
+  0) and ``shift`` (4 ns), in which ``scan_enable`` is timed as a south-edge input.
 - ``rst`` is synchronous and active high. It is registered once next to its pin (``rst_q``) and
   buffered to the flops, so the logic follows the pin one cycle late at both edges. The minimum
   length of 4 cycles covers the input register, the one-cycle clear of the FIFOs and pipelines,
@@ -275,7 +275,10 @@ Clocks, reset and modes
   functional need for reset (banks, pipeline data) have none. Every control register has one.
 - Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``dmr_clock_gate``, 163 in all: 121 on the
   row registers and bank rows of the lanes, 34 on the configuration registers and 8 on the
-  source slot words. Their test enable is ``scan_enable``.
+  source slot words. Their test enable is ``scan_enable``. Before the clock tree, the flow
+  copies each gate once per group of at most 16 of its registers within 25 um, as
+  ``ICGx4_ASAP7_75t_SL`` at the group's centre, and the copies drive their registers without
+  a tree below them. The closure run had 4,344 gates after the split.
 - Every flop is swapped to a scan flop after floorplan and stitched by location into eight
   chains after global placement. ASAP7 scan flops have only QN, so every flop of a chain
   inverts. A chain with an even number of flops passes a bit through unchanged, and the shift
