@@ -62,20 +62,22 @@ ci-check-floorplan:
 # ECO
 # The ECO is a variant of its own that starts from the routed base and its SPEF, then
 # finishes as the base does. ORFS would copy the final SDC from 5_route.sdc, which the
-# variant lacks, and the recipe copies the ECO's own SDC instead. The ECO swaps cells
-# between the L and SL flavours, which keeps every wire, so it needs no routing.
-# Slew buffers are off by default (ECO_MAX_BUFFERS = 0), since even three of them cost a
-# full detailed route. On the first routed design its pin access took 13 minutes on four
-# threads, and its first pass stood at 10% after six more minutes and 22 GB.
+# variant lacks, and the recipe copies the ECO's own SDC instead. The ECO first swaps cells
+# between the L and SL flavours, which keeps every wire. Where that is not enough, it adds
+# a few slew and hold buffers and reroutes their nets and neighbours. The detailed route
+# then passes over the whole design again: on the closure run it took 30 minutes and about
+# 44 GB on 8 threads, so the buffers are capped.
 ECO_BASE ?= $(FLOW_WORK)/results/asap7/dmr/base
 ECO_ODB ?= $(ECO_BASE)/6_final.odb
 ECO_SPEF ?= $(ECO_BASE)/6_final.spef
-ECO_THREADS ?= 4
-ECO_MAX_BUFFERS ?= 0
+ECO_THREADS ?= 8
+ECO_MAX_BUFFERS ?= 4
+ECO_MAX_HOLD_BUFFERS ?= 8
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmr/eco
 ECO_FLOW = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
 	ECO_ODB=$(ECO_ODB) ECO_SLOW_SPEF=$(ECO_SPEF) ECO_FAST_SPEF=$(ECO_SPEF) \
-	ECO_MAX_BUFFERS=$(ECO_MAX_BUFFERS) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+	ECO_MAX_BUFFERS=$(ECO_MAX_BUFFERS) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
+	ECO_MAX_HOLD_BUFFERS=$(ECO_MAX_HOLD_BUFFERS) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
 
 .PHONY: eco
 

@@ -266,9 +266,11 @@ foreach {endpoint cells} [failing_paths min] {
     record_change $name $old $new hold $before $after
   }
 }
+set hold_left {}
 foreach {endpoint cells} [failing_paths min] {
   utl::warn FLW 173 [format "%s misses hold by %.1f ps, and no flavour swap on its path helps" \
     $endpoint [expr {-[get_property [get_pins $endpoint] slack_min]}]]
+  lappend hold_left $endpoint
 }
 
 # SLEW
@@ -328,13 +330,27 @@ report_corners "after flavour swaps"
 # only while there are at most ECO_MAX_BUFFERS such nets.
 set slew_left [slew_nets]
 set buffer_limit $::env(ECO_MAX_BUFFERS)
-set reroute [expr {[dict size $slew_left] > 0 && [dict size $slew_left] <= $buffer_limit}]
-if {!$reroute} {
+set slew_buffers [expr {[dict size $slew_left] > 0 && [dict size $slew_left] <= $buffer_limit}]
+if {!$slew_buffers} {
   dict for {net slack} $slew_left {
     utl::warn FLW 174 [format "%s stays %.1f ps over the slew limit, with %d such nets against ECO_MAX_BUFFERS of %d" \
       $net [expr {-$slack}] [dict size $slew_left] $buffer_limit]
   }
 }
+
+# HOLD BUFFERS
+# A hold miss that no swap mends gets a buffer in front of its endpoint pin, while there are
+# at most ECO_MAX_HOLD_BUFFERS of them. Most are scan links from QN straight to the next SI,
+# with no cell to swap and setup to spare.
+set hold_limit $::env(ECO_MAX_HOLD_BUFFERS)
+set hold_buffers [expr {[llength $hold_left] > 0 && [llength $hold_left] <= $hold_limit}]
+if {!$hold_buffers} {
+  foreach endpoint $hold_left {
+    utl::warn FLW 176 [format "%s stays under hold, with %d such endpoints against ECO_MAX_HOLD_BUFFERS of %d" \
+      $endpoint [llength $hold_left] $hold_limit]
+  }
+}
+set reroute [expr {$slew_buffers || $hold_buffers}]
 
 if {$reroute} {
   remove_fillers
@@ -349,6 +365,9 @@ if {$reroute} {
   set buffer_cell $::env(ECO_SLEW_BUFFER)
   set buffered_nets {}
   set index 0
+  if {!$slew_buffers} {
+    set slew_left {}
+  }
   dict for {net before} $slew_left {
     set loads {}
     set x 0
@@ -356,7 +375,7 @@ if {$reroute} {
     foreach {pin slack} [slew_violations] {
       if {[get_full_name [get_nets -of_objects [get_pins $pin]]] ne $net} continue
       lappend loads [get_pins $pin]
-      set box [[[$block findITerm $pin] getInst] getBBox]
+      set box [[sta::sta_to_db_inst [[get_pins $pin] instance]] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
     }
@@ -371,7 +390,22 @@ if {$reroute} {
     dict set buffered_nets $buffer [list $net $buffer_net]
     incr index
   }
-  report_corners "after slew buffers, placement estimates for changed nets"
+  set index 0
+  if {$hold_buffers} {
+    foreach endpoint $hold_left {
+      set pin [get_pins $endpoint]
+      set before [get_property $pin slack_min]
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location $location \
+        -buffer_name eco_hold_$index -net_name eco_hold_$index
+      set buffer [get_full_name [lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0]]
+      set buffer [string range $buffer 0 [expr {[string last / $buffer] - 1}]]
+      record_change $buffer - $::env(ECO_HOLD_BUFFER) buffer $before [get_property $pin slack_min]
+      incr index
+    }
+  }
+  report_corners "after buffers, placement estimates for changed nets"
 
   # LEGALIZATION
   # Unchanged cells are locked, except within a halo around new cells. The placement has
@@ -555,6 +589,6 @@ foreach corner $::env(CORNERS) {
 puts $changes "# slew after ECO: [worst_slew]"
 puts $changes [format "# SLVT share after ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
 close $changes
-utl::info FLW 175 [format "ECO: %d setup, %d hold and %d slew swaps, %d slew buffers, SLVT share %.2f%%, changes in %s" \
+utl::info FLW 175 [format "ECO: %d setup, %d hold and %d slew swaps, %d buffers, SLVT share %.2f%%, changes in %s" \
   [dict get $change_count setup] [dict get $change_count hold] [dict get $change_count slew] \
   [dict get $change_count buffer] [slvt_share] $change_file]
