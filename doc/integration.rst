@@ -11,8 +11,10 @@ south edge, which faces the mode decision of its core.
 What the ports do is specified in *dmr interface*, and these notes refer to its sections by
 title. The macro is not signed off. Every figure below comes from the closure run (run record
 *Closure run*), which took the RTL of commit 8b217d9 through the flow of ac33752 and the ECO
-stage of ae03e42, and from the whole ``signoff`` run on its result with the sign-off
-configuration of bd679fe, whose verdict was ``SIGNOFF OPEN``. Pin and strap positions stand in
+stage of ae03e42, and from the whole ``signoff`` run on its result, whose verdict was
+``SIGNOFF OPEN``. The ECO stage of 081ec83 later added slew and hold buffers to the same
+routed design: its result is the one handed off, and the figures that changed with it are
+marked. Pin and strap positions stand in
 the tables of their sections and the measured figures in the tables at the end, so that a later
 run can replace them row by row.
 
@@ -321,7 +323,7 @@ from it.
      - value
      - check
    * - setup slack in the mode ``func``, SS
-     - +10.1 ps
+     - +10.3 ps (ECO of 081ec83)
      - sign-off
    * - mean clock arrival at the port registers
      - 270.7 ps at SS, 214.7 ps at TT, 184.8 ps at FF
@@ -330,7 +332,8 @@ from it.
      - 17.0 ps at SS, 14.0 ps at TT, 12.6 ps at FF (limit 47.15 ps)
      - sign-off
    * - latest clock arrival (insertion delay)
-     - 316.8 ps at SS, 252.5 ps at TT, 218.4 ps at FF (limit 350 ps)
+     - 317.8 ps at SS, 219.7 ps at FF (ECO of 081ec83); 252.5 ps at TT (ECO of ae03e42)
+       (limit 350 ps)
      - check-clock, with the flow's SPEF
    * - clock skew over all register and SRAM clock pins
      - 66.0 ps at SS, 53.7 ps at TT, 47.4 ps at FF (limit 80 ps)
@@ -445,8 +448,9 @@ no arc in the models.
 Open items
 ==========
 
-Sign-off of the closure run leaves two checks open, ``slack`` and ``electrical``, each for one
-miss at FF.
+Sign-off of the closure run, on the result of the ECO stage of 081ec83, leaves one check
+open, ``slack``, for one hold miss at FF. The slew misses of the earlier ECO result (33 pins
+at FF on two nets) were mended by two buffers.
 
 .. list-table::
    :header-rows: 1
@@ -457,20 +461,10 @@ miss at FF.
      - limit
      - effect on the chip
    * - hold at FF
-     - -2.5 ps on 5 endpoints, 5.2 ps in all, the same in both modes
+     - -0.4 ps on 1 endpoint, the same in both modes
      - 0 ps
-     - The paths are internal, so the port arcs stand. Four endpoints are scan links from a QN
-       output straight to the next SI, one in SATD and three in lane 1, and the fifth is a D
-       input in lane 1. A flavour swap cannot mend them, and the ECO stage adds no delay
-       cells.
-   * - slew at FF
-     - 33 pins over on two nets, worst 333.9 ps. SS and TT pass, with 312.8 and 316.9 ps at
-       the same pin.
-     - 320 ps
-     - Internal. 18 pins are logic inputs on the net of ``place10226``. The other 15 are test
-       enables of lane 1's clock gates on a branch of the ``scan_enable`` tree (driver
-       ``wire13472``), and the ``scan_enable`` slack in section Scan already includes their
-       slow transition.
+     - The path is internal, from a shadow-bank flop of lane 1 to an active-bank flop with no
+       cell between them, so the port arcs stand.
 
 Not measured
 ------------
@@ -483,5 +477,5 @@ Not measured
 - DRC outside the 103 sampled windows, LVS of the devices (the kit has no LVS deck) and
   antennas (the kit has no antenna rules).
 - Glitch power. The activity comes from a simulation without cell delays.
-- A build from a clean checkout. The closure run was built stage by stage in a build folder
-  with the ECO stage's buffer step off, not by one ``make signoff``.
+- A build from a clean checkout. The closure run was built stage by stage in a build folder,
+  not by one ``make signoff``.

@@ -2,15 +2,17 @@ Closure run
 ===========
 
 The closure run took the RTL with change V1 of the design review (commit 8b217d9) through the
-flow of commit ac33752 to GDS, then through the ECO stage of commit ae03e42, on 8 threads
-from an empty results folder. A whole ``signoff run signoff/dmr.toml --record`` and every own
-check ran on the ECO's result. The run was made stage by stage in the build folder, not as one
-``make signoff`` from a clean checkout.
+flow of commit ac33752 to GDS on 8 threads from an empty results folder. Two versions of the
+ECO stage then ran on the routed design, each followed by a whole ``signoff run
+signoff/dmr.toml --record`` and every own check: flavour swaps alone (ECO of ae03e42), and
+swaps with slew and hold buffers (ECO of 081ec83), whose result is the one handed off. The run
+was made stage by stage in the build folder, not as one ``make signoff`` from a clean
+checkout.
 
-Verdict::
+Verdicts::
 
-   SIGNOFF OPEN dmr (not signed off): 26 passed; open: slack, electrical;
-   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   swaps alone:          SIGNOFF OPEN dmr (not signed off): 26 passed; open: slack, electrical
+   swaps and buffers:    SIGNOFF OPEN dmr (not signed off): 27 passed; open: slack
 
 Stages
 ------
@@ -42,9 +44,13 @@ Stages
    * - final report and GDS
      - 17 min
      - setup -30.5 ps at SS (TNS -2.92 ns), hold -2.5 ps at FF, 40 pins over the slew limit
-   * - ECO stage (flavour swaps)
+   * - ECO stage, swaps alone (ae03e42)
      - 4 min, then 17 min of report and GDS
      - 10 setup and 2 slew swaps: setup +10.1 ps, hold -2.5 ps, 33 pins over the slew limit
+   * - ECO stage, swaps and buffers (081ec83)
+     - 41 min (detailed route 30 min, about 44 GB), then 17 min of report and GDS
+     - the same swaps, 2 slew and 5 hold buffers, 224 nets rerouted, 0 DRC violations:
+       setup +9.1 ps, hold -0.4 ps, no slew pin over the limit
 
 Setup and slew (classes 1 and 2)
 --------------------------------
@@ -150,7 +156,7 @@ violations, so pin access on M2 is still the largest share.
 Own checks
 ----------
 
-All own checks passed on the ECO's result: pins (176 pairs), clock in both modes at SS and FF,
+All own checks passed on the result of the swaps alone: pins (176 pairs), clock in both modes at SS and FF,
 Vt (SLVT 7.9% of cells), four-state, scan (8 chains of 3,070 or 3,071 flops, 256 bits each),
 floorplan (starting utilization 53.7%), the abutted pair (setup +385.2 ps at SS, hold
 +113.5 ps at FF) and the views.
@@ -162,5 +168,26 @@ Power 96.5 mW on the workload at TT (first pass 88.8 mW; the clock alone is 22.8
 0.60% on VSS. 132,347 placed cells, 20,682 um2 of cell area, utilization 57.6%, wire
 900,334 um. DRC, LVS, equivalence, gate-level simulation, coverage and mutants passed.
 
-Not done in this run: the ECO stage's buffer step, and one ``make signoff`` from a clean
-checkout.
+ECO with buffers
+----------------
+
+The ECO stage of 081ec83 adds, after the swaps, one BUFx6f in front of the loads over the slew
+limit of each of the two nets, and one BUFx2 in front of each of the 5 hold endpoints. The new
+and moved cells (11) and their neighbours (84) lost the detailed wires of their 224 nets,
+which the router laid again in 30 minutes with no violation. Sign-off on its result::
+
+   PASS  electrical   13 of 13 items passed
+   fail hold/func/FF: -0.000392 ns (at least 0), u_interp.u_lane1.g_bank_row[20].g_half[1].
+        shadow_entries[8]$_DFF_P_/QN to u_interp.u_lane1.active_bank[488]$_DFF_P_/D;
+        1 of 54174 endpoints miss, by 0.000392 ns in all
+
+The 5 endpoints that the buffers served pass. The one left short by 0.4 ps is another shadow
+to active-bank link with no cell between its flops, which the rerouting of a neighbour moved.
+Setup is +10.3 ps at func/SS, hold +5.7 ps at TT and +14.0 ps at SS. The own checks all pass
+on this result: insertion 317.8 ps and skew 66.0 ps at SS (219.7 and 47.7 ps at FF), and the
+pins, Vt, four-state and scan checks as above.
+
+A second round of the same stage on this result would give the last endpoint its buffer. Its
+first attempt was killed for lack of memory while the sign-off run was still going.
+
+Not done in this run: one ``make signoff`` from a clean checkout.

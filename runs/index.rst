@@ -217,3 +217,23 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (deck)
      - 20,682
      - *Closure run*
+   * - closure run: ECO stage, swaps and buffers
+     - 8b217d9, ECO of 081ec83
+     - GDS
+     - +9.1
+     - 0.00
+     - -0.4
+     - 0
+     - 0 (router)
+     -
+     - *Closure run*
+   * - closure run: whole sign-off on the buffered ECO's result
+     - 8b217d9, signoff of this commit
+     - sign-off, OPEN (slack)
+     - +10.3
+     - 0.00
+     - -0.4 at FF
+     - 0
+     - 0 (deck)
+     - 20,682
+     - *Closure run*

@@ -16,16 +16,17 @@ on the south edge). `make picture` draws it from the layout that is handed off.
 
 **The design is not signed off.** Sign-off is the machine's `signoff` command, which this
 project needs and does not contain, and only its `SIGNOFF PASS` is signed off. The closure run
-(run record *Closure run*: RTL of 8b217d9, flow of ac33752, ECO stage of ae03e42, sign-off
-configuration of bd679fe) gave `SIGNOFF OPEN`: 26 checks pass, and two are open. Hold misses
-by 2.5 ps at FF on 5 endpoints, four of them scan links, and 33 pins on two nets exceed the
-slew limit at FF by up to 13.9 ps. Both stand in `signoff/pending`. Every own check passes.
+(run record *Closure run*: RTL of 8b217d9, flow of ac33752, ECO stage of 081ec83) gave
+`SIGNOFF OPEN`: 27 checks pass, and one is open. Hold misses by 0.4 ps at FF on one endpoint,
+a link from a shadow-bank flop to an active-bank flop with no cell between them. It stands in
+`signoff/pending`. Every own check passes.
 Release 1.0 has not been made: it waits for one `make signoff` from a clean checkout.
 
 ## Targets and results
 
 Unless the row says otherwise, the figures come from the closure run's whole `signoff run
---record` and own checks on the ECO stage's result (commit bd679fe records them).
+--record` and own checks on the result of the ECO stage of 081ec83 (the commit after it
+records them).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,20 +35,20 @@ Unless the row says otherwise, the figures come from the closure run's whole `si
 | best result latency (bench_result_cycles) | at most 464 | 449 | closure run, sign-off |
 | pass-through (bench_pass_cycles) | exactly 1 | 1 | closure run, sign-off |
 | bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | closure run, sign-off |
-| cells | locked limit 250,000 | 125,976 after synthesis, 132,347 placed | closure run, sign-off |
+| cells | locked limit 250,000 | 125,976 after synthesis, 132,354 placed | closure run, sign-off |
 | die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | closure run, sign-off |
 | starting utilization | 54% | 53.7% | closure run, check-floorplan |
-| setup at SS, FF, TT, both modes | 0 | +10.1 ps at func/SS | closure run, sign-off |
-| hold | 0 | **-2.5 ps at FF, 5 endpoints (open)**; +4.1 ps at TT, +13.3 ps at SS | closure run, sign-off |
-| slew | 320 ps | **334 ps at FF on 33 pins (open)**; SS and TT pass | closure run, sign-off |
+| setup at SS, FF, TT, both modes | 0 | +10.3 ps at func/SS | closure run, sign-off |
+| hold | 0 | **-0.4 ps at FF, 1 endpoint (open)**; +5.7 ps at TT, +14.0 ps at SS | closure run, sign-off |
+| slew and load | 320 ps, library load limits | pass at SS, TT and FF | closure run, sign-off |
 | clock slew at TT | 60 ps | 32.6 ps | closure run, sign-off |
-| clock insertion at SS | at most 350 ps | 316.8 ps (FF 218.4 ps) | closure run, check-clock |
-| clock skew at SS | at most 80 ps | 66.0 ps (FF 47.4 ps) | closure run, check-clock |
+| clock insertion at SS | at most 350 ps | 317.8 ps (FF 219.7 ps) | closure run, check-clock |
+| clock skew at SS | at most 80 ps | 66.0 ps (FF 47.7 ps) | closure run, check-clock |
 | SLVT share | at most 35% | 7.9% of cells | closure run, check-vt |
 | static IR drop | 3% per rail | 0.60% (4.2 mV) on VSS | closure run, sign-off |
 | routing, DRC, LVS | clean | clean (DRC as signoff samples it) | closure run, sign-off |
 | west/east pins (exit criterion 2) | match | 176 pairs matched | closure run, check-pins |
-| abutted pair (exit criterion 3) | meet | setup +385.2 ps at SS, hold +113.5 ps at FF | closure run, check-pair |
+| abutted pair (exit criterion 3) | meet | setup +385.1 ps at SS, hold +113.4 ps at FF | closure run, check-pair |
 | views against the macro | within 10 ps | within 0.3 ps at SS, TT and FF, 870 arcs each | closure run, check-views |
 | power at 943 ps | none | 96.5 mW on the workload run at TT | closure run, sign-off |
 
