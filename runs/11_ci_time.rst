@@ -58,3 +58,8 @@ The placement check was clean, the floorplan check gave 53.4% starting utilizati
 eight chains of 3,060 flops, and the early sign-off passed placement, sdc, constrained and
 exceptions. After that run only comments changed in .ci/run and flow.mk. Synthesis is now
 the largest part, and was left as it is.
+
+A second whole run in a clean clone of commit 081ec83, with an empty HOME, passed in 478 s
+after the tool installs (8 minutes in all). It shared the machine with the closure run's views,
+own checks and sign-off. Its parts: tests 24 s, RTL sign-off 163 s, placement 376 s, then the
+placement check 102 s, the floorplan check 8 s and the early sign-off 86 s side by side.
