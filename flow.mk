@@ -68,20 +68,24 @@ ci-check-floorplan:
 # then passes over the whole design again: on the closure run it took 30 minutes and about
 # 44 GB on 8 threads, so the buffers are capped.
 ECO_BASE ?= $(FLOW_WORK)/results/asap7/dmr/base
-ECO_ODB ?= $(ECO_BASE)/6_final.odb
-ECO_SPEF ?= $(ECO_BASE)/6_final.spef
 ECO_THREADS ?= 8
 ECO_MAX_BUFFERS ?= 4
 ECO_MAX_HOLD_BUFFERS ?= 8
+ECO_FIRST = $(FLOW_WORK)/results/asap7/dmr/eco1
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmr/eco
-ECO_FLOW = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
-	ECO_ODB=$(ECO_ODB) ECO_SLOW_SPEF=$(ECO_SPEF) ECO_FAST_SPEF=$(ECO_SPEF) \
+eco_flow = $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) \
+	ECO_ODB=$(2)/6_final.odb ECO_SLOW_SPEF=$(2)/6_final.spef ECO_FAST_SPEF=$(2)/6_final.spef \
 	ECO_MAX_BUFFERS=$(ECO_MAX_BUFFERS) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
 	ECO_MAX_HOLD_BUFFERS=$(ECO_MAX_HOLD_BUFFERS) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
 
 .PHONY: eco
 
-eco: $(ECO_ODB) $(ECO_SPEF)
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
-	$(ECO_FLOW) do-6_report do-gds
+# The stage runs twice. Rerouting the neighbours of a new buffer moved another endpoint
+# 0.4 ps under hold on the closure run, so a second round starts from the first round's
+# extracted result (variant eco1) and writes the variant eco that is handed off.
+eco: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef
+	$(call eco_flow,eco1,$(ECO_BASE)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call eco_flow,eco1,$(ECO_BASE)) do-6_report
+	$(call eco_flow,eco,$(ECO_FIRST)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call eco_flow,eco,$(ECO_FIRST)) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -12,9 +12,9 @@ What the ports do is specified in *dmr interface*, and these notes refer to its 
 title. The macro is not signed off. Every figure below comes from the closure run (run record
 *Closure run*), which took the RTL of commit 8b217d9 through the flow of ac33752 and the ECO
 stage of ae03e42, and from the whole ``signoff`` run on its result, whose verdict was
-``SIGNOFF OPEN``. The ECO stage of 081ec83 later added slew and hold buffers to the same
-routed design: its result is the one handed off, and the figures that changed with it are
-marked. Pin and strap positions stand in
+``SIGNOFF OPEN``. The ECO stage of 081ec83, run twice, later added slew and hold buffers to
+the same routed design. Its result is the one handed off and passed the whole sign-off
+(``SIGNOFF PASS``), and the figures that changed with it are marked. Pin and strap positions stand in
 the tables of their sections and the measured figures in the tables at the end, so that a later
 run can replace them row by row.
 
@@ -323,7 +323,7 @@ from it.
      - value
      - check
    * - setup slack in the mode ``func``, SS
-     - +10.3 ps (ECO of 081ec83)
+     - +10.7 ps (second ECO round of 081ec83)
      - sign-off
    * - mean clock arrival at the port registers
      - 270.7 ps at SS, 214.7 ps at TT, 184.8 ps at FF
@@ -448,9 +448,9 @@ no arc in the models.
 Open items
 ==========
 
-Sign-off of the closure run, on the result of the ECO stage of 081ec83, leaves one check
-open, ``slack``, for one hold miss at FF. The slew misses of the earlier ECO result (33 pins
-at FF on two nets) were mended by two buffers.
+Sign-off of the closure run, on the result of the second round of the ECO stage of 081ec83,
+leaves no check open. Hold at FF passes by 0.06 ps, so the macro has no hold margin at FF of
+its own. The rows below are the misses of the earlier ECO results and how they were mended.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +460,11 @@ at FF on two nets) were mended by two buffers.
      - figure (closure run, sign-off)
      - limit
      - effect on the chip
-   * - hold at FF
-     - -0.4 ps on 1 endpoint, the same in both modes
+   * - hold at FF (closed)
+     - -0.4 ps on 1 endpoint after the first ECO round; +0.06 ps after the second
      - 0 ps
-     - The path is internal, from a shadow-bank flop of lane 1 to an active-bank flop with no
-       cell between them, so the port arcs stand.
+     - The path is internal, from a shadow-bank flop of lane 1 to an active-bank flop, and now
+       has a buffer. The port arcs stand.
 
 Not measured
 ------------

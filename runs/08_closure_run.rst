@@ -5,7 +5,8 @@ The closure run took the RTL with change V1 of the design review (commit 8b217d9
 flow of commit ac33752 to GDS on 8 threads from an empty results folder. Two versions of the
 ECO stage then ran on the routed design, each followed by a whole ``signoff run
 signoff/dmr.toml --record`` and every own check: flavour swaps alone (ECO of ae03e42), and
-swaps with slew and hold buffers (ECO of 081ec83), whose result is the one handed off. The run
+swaps with slew and hold buffers (ECO of 081ec83), and that stage again on its own result,
+whose result is the one handed off. The run
 was made stage by stage in the build folder, not as one ``make signoff`` from a clean
 checkout.
 
@@ -13,6 +14,8 @@ Verdicts::
 
    swaps alone:          SIGNOFF OPEN dmr (not signed off): 26 passed; open: slack, electrical
    swaps and buffers:    SIGNOFF OPEN dmr (not signed off): 27 passed; open: slack
+   second ECO round:     SIGNOFF PASS dmr: 28 passed; not applicable: frozen, antenna,
+                         rebuilt, levels, faults, record
 
 Stages
 ------
@@ -187,7 +190,22 @@ Setup is +10.3 ps at func/SS, hold +5.7 ps at TT and +14.0 ps at SS. The own che
 on this result: insertion 317.8 ps and skew 66.0 ps at SS (219.7 and 47.7 ps at FF), and the
 pins, Vt, four-state and scan checks as above.
 
-A second round of the same stage on this result would give the last endpoint its buffer. Its
-first attempt was killed for lack of memory while the sign-off run was still going.
+Second round
+------------
+
+The same stage then ran again on that result, as ``make -f flow.mk eco`` now does (the first
+round writes the variant ``eco1``, the second the variant ``eco``). Its first attempt was
+killed for lack of memory while a sign-off run was still going; the second ran alone. It
+made no swap, added one BUFx2 in front of ``active_bank[488]/D``, rerouted 35 nets in 29
+minutes with no violation and left setup +10.7 ps at SS, hold +0.1 ps at FF and no slew miss
+in its own timing.
+
+The whole sign-off on the second round's result passed every check: setup +10.7 ps at
+func/SS, hold +0.06 ps at FF (+5.7 ps at TT, +14.0 ps at SS), clock slew 32.5 ps at TT, no
+slew or load miss, IR drop 0.60%, power 96.5 mW. The hold margin at FF is nil, so a
+change of the extraction or of the neighbouring wires can turn it into a miss again. The own
+checks on it: insertion 317.5 ps and skew 66.1 ps at SS, 219.2 and 47.6 ps at FF; pins, Vt
+(7.9% SLVT), four-state, scan, the pair (setup +385.2 ps at SS, hold +113.4 ps at FF),
+the views at SS, TT and FF, and the floorplan all pass.
 
 Not done in this run: one ``make signoff`` from a clean checkout.

@@ -237,3 +237,23 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (deck)
      - 20,682
      - *Closure run*
+   * - closure run: second ECO round
+     - 8b217d9, ECO of 081ec83
+     - GDS
+     - +10.7
+     - 0.00
+     - +0.1
+     - 0
+     - 0 (router)
+     -
+     - *Closure run*
+   * - closure run: whole sign-off on the second round's result
+     - 8b217d9, signoff of this commit
+     - sign-off, PASS
+     - +10.7
+     - 0.00
+     - +0.06 at FF
+     - 0
+     - 0 (deck)
+     - 20,682
+     - *Closure run*

@@ -14,19 +14,18 @@ edges, the keep-out for the process monitor in red at the northeast corner, and 
 yellow (the bus pins at mid-height on both long edges, the result, clock, reset and scan pins
 on the south edge). `make picture` draws it from the layout that is handed off.
 
-**The design is not signed off.** Sign-off is the machine's `signoff` command, which this
-project needs and does not contain, and only its `SIGNOFF PASS` is signed off. The closure run
-(run record *Closure run*: RTL of 8b217d9, flow of ac33752, ECO stage of 081ec83) gave
-`SIGNOFF OPEN`: 27 checks pass, and one is open. Hold misses by 0.4 ps at FF on one endpoint,
-a link from a shadow-bank flop to an active-bank flop with no cell between them. It stands in
-`signoff/pending`. Every own check passes.
-Release 1.0 has not been made: it waits for one `make signoff` from a clean checkout.
+**The closure run's layout is signed off: `SIGNOFF PASS`.** Sign-off is the machine's
+`signoff` command, which this project needs and does not contain, and only its `SIGNOFF PASS`
+is signed off. The closure run (run record *Closure run*: RTL of 8b217d9, flow of ac33752,
+ECO stage of 081ec83 run twice, as `make -f flow.mk eco` now does) passed all 28 checks that
+apply, and every own check passes. Hold at FF passes by only 0.06 ps. The run was made stage
+by stage in the build folder, not as one `make signoff` from a clean checkout, so release 1.0
+has not been made: it waits for that run.
 
 ## Targets and results
 
-Unless the row says otherwise, the figures come from the closure run's whole `signoff run
---record` and own checks on the result of the ECO stage of 081ec83 (the commit after it
-records them).
+The figures come from the closure run's whole `signoff run --record` and own checks on the
+result of the second ECO round (the commit after 081ec83 that records them).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,20 +34,20 @@ records them).
 | best result latency (bench_result_cycles) | at most 464 | 449 | closure run, sign-off |
 | pass-through (bench_pass_cycles) | exactly 1 | 1 | closure run, sign-off |
 | bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | closure run, sign-off |
-| cells | locked limit 250,000 | 125,976 after synthesis, 132,354 placed | closure run, sign-off |
+| cells | locked limit 250,000 | 125,976 after synthesis, 132,355 placed | closure run, sign-off |
 | die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | closure run, sign-off |
 | starting utilization | 54% | 53.7% | closure run, check-floorplan |
-| setup at SS, FF, TT, both modes | 0 | +10.3 ps at func/SS | closure run, sign-off |
-| hold | 0 | **-0.4 ps at FF, 1 endpoint (open)**; +5.7 ps at TT, +14.0 ps at SS | closure run, sign-off |
+| setup at SS, FF, TT, both modes | 0 | +10.7 ps at func/SS | closure run, sign-off |
+| hold | 0 | +0.06 ps at FF, +5.7 ps at TT, +14.0 ps at SS | closure run, sign-off |
 | slew and load | 320 ps, library load limits | pass at SS, TT and FF | closure run, sign-off |
-| clock slew at TT | 60 ps | 32.6 ps | closure run, sign-off |
-| clock insertion at SS | at most 350 ps | 317.8 ps (FF 219.7 ps) | closure run, check-clock |
-| clock skew at SS | at most 80 ps | 66.0 ps (FF 47.7 ps) | closure run, check-clock |
+| clock slew at TT | 60 ps | 32.5 ps | closure run, sign-off |
+| clock insertion at SS | at most 350 ps | 317.5 ps (FF 219.2 ps) | closure run, check-clock |
+| clock skew at SS | at most 80 ps | 66.1 ps (FF 47.6 ps) | closure run, check-clock |
 | SLVT share | at most 35% | 7.9% of cells | closure run, check-vt |
 | static IR drop | 3% per rail | 0.60% (4.2 mV) on VSS | closure run, sign-off |
 | routing, DRC, LVS | clean | clean (DRC as signoff samples it) | closure run, sign-off |
 | west/east pins (exit criterion 2) | match | 176 pairs matched | closure run, check-pins |
-| abutted pair (exit criterion 3) | meet | setup +385.1 ps at SS, hold +113.4 ps at FF | closure run, check-pair |
+| abutted pair (exit criterion 3) | meet | setup +385.2 ps at SS, hold +113.4 ps at FF | closure run, check-pair |
 | views against the macro | within 10 ps | within 0.3 ps at SS, TT and FF, 870 arcs each | closure run, check-views |
 | power at 943 ps | none | 96.5 mW on the workload run at TT | closure run, sign-off |
 
