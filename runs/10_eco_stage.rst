@@ -20,10 +20,13 @@ now works by such swaps:
   10 ps.
 - Slew: the driver of a net over the limit gets its SL flavour where that lowers the net's
   worst slew.
-- A buffer with incremental routing for the nets still over the slew limit is in the
-  script, but off (ECO_MAX_BUFFERS = 0). Its only test, with three buffers on the first
+- A buffer with incremental routing for the nets still over the slew limit, and (from
+  081ec83) a buffer in front of each hold endpoint that no swap mends, up to
+  ECO_MAX_BUFFERS and ECO_MAX_HOLD_BUFFERS. Its first test, with three buffers on the first
   pass, spent 13 minutes in pin access and stood at 10% of its first iteration after
-  another 6.5 minutes and 22 GB. It was stopped and has never completed.
+  another 6.5 minutes and 22 GB, and was stopped. On the closure run it completed: 7
+  buffers, 224 nets rerouted in 30 minutes with no violation (run record *Closure run*).
+  The stage now runs twice in ``make -f flow.mk eco``.
 
 The stage stops on a missing or empty input and on a line that it can't read in the slew
 report. It writes every change, with the slack before and after, to
