@@ -60,10 +60,12 @@ early:
 	signoff run signoff/dmr.toml --early build/flow/results/asap7/dmr/ci/3_place.odb --out build/signoff/early
 
 # The whole flow to GDS, the ECO on the routed design, the hand-off views, then every
-# check. Each check runs even when an earlier one fails, and the target fails if any of
+# check. The ECO is a make of its own, since it starts from the final database that the
+# flow writes. Each check runs even when an earlier one fails, and the target fails if any of
 # them did.
 signoff:
-	$(MAKE) -f flow.mk synth floorplan place cts route final eco
+	$(MAKE) -f flow.mk synth floorplan place cts route final
+	$(MAKE) -f flow.mk eco
 	$(MAKE) views
 	@failed=0; \
 	$(MAKE) signoff-run || failed=1; \
