@@ -9,14 +9,22 @@ of them on the way east. Each instance has its result stream, clock, reset and s
 south edge, which faces the mode decision of its core.
 
 What the ports do is specified in *dmr interface*, and these notes refer to its sections by
-title. The macro is not signed off. Every figure below comes from the closure run (run record
-*Closure run*), which took the RTL of commit 8b217d9 through the flow of ac33752 and the ECO
-stage of ae03e42, and from the whole ``signoff`` run on its result, whose verdict was
-``SIGNOFF OPEN``. The ECO stage of 081ec83, run twice, later added slew and hold buffers to
-the same routed design. Its result is the one handed off and passed the whole sign-off
-(``SIGNOFF PASS``), and the figures that changed with it are marked. Pin and strap positions stand in
-the tables of their sections and the measured figures in the tables at the end, so that a later
-run can replace them row by row.
+title. The macro is not signed off at the requirements' targets. The figures below come from
+the closure run (run record *Closure run*), which took the RTL of commit 8b217d9 through the
+flow of ac33752 and the ECO stage of ae03e42, and from the whole ``signoff`` run on its result,
+whose verdict was ``SIGNOFF OPEN``. The ECO stage of 081ec83, run twice, later added slew and
+hold buffers to the same routed design. Its result passed the whole sign-off
+(``SIGNOFF PASS``), and the figures that changed with it are marked. Pin and strap positions
+stand in the tables of their sections and the measured figures in the tables at the end, so
+that a later run can replace them row by row.
+
+The release run (run record *Release run*), one ``make signoff`` of commit f646920 from a
+clean checkout, made a new layout from the same RTL with the same outline, pins and straps.
+Its sign-off passed, but its clock skew at SS is 82.0 ps against 80 ps, so it was not
+released, and its figures have not replaced the ones below. Its main figures are in the
+README and in its run record; those that differ most from the tables below are hold at FF
+(+0.3 ps), the abutted pair (setup +381.7 ps, hold +106.0 ps) and insertion (318.0 ps at SS,
+217.9 ps at FF).
 
 Placement
 =========
@@ -449,15 +457,16 @@ Open items
 ==========
 
 Sign-off of the closure run, on the result of the second round of the ECO stage of 081ec83,
-leaves no check open. Hold at FF passes by 0.06 ps, so the macro has no hold margin at FF of
-its own. The rows below are the misses of the earlier ECO results and how they were mended.
+leaves no check open. Hold at FF passes by 0.06 ps there (0.3 ps on the release run), so the
+macro has no hold margin at FF of its own. The rows below are the misses of the earlier ECO
+results and how they were mended, and the clock skew that the release run leaves open.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 34 12 36
 
    * - item
-     - figure (closure run, sign-off)
+     - figure
      - limit
      - effect on the chip
    * - hold at FF (closed)
@@ -465,6 +474,12 @@ its own. The rows below are the misses of the earlier ECO results and how they w
      - 0 ps
      - The path is internal, from a shadow-bank flop of lane 1 to an active-bank flop, and now
        has a buffer. The port arcs stand.
+   * - clock skew at SS (open on the release run)
+     - 82.0 ps on the release run (check-clock); 66.1 ps on the closure run
+     - 80 ps
+     - Inside the macro: one register of lane 1, alone on its clock gate copy, is clocked
+       20 ps before any other. Sign-off times its paths with that clock and they pass, and
+       the port registers stay within 16.2 ps of the mean arrival, so the port arcs stand.
 
 Not measured
 ------------
@@ -477,5 +492,6 @@ Not measured
 - DRC outside the 103 sampled windows, LVS of the devices (the kit has no LVS deck) and
   antennas (the kit has no antenna rules).
 - Glitch power. The activity comes from a simulation without cell delays.
-- A build from a clean checkout. The closure run was built stage by stage in a build folder,
-  not by one ``make signoff``.
+- A build from a clean checkout that passes every check. The closure run was built stage by
+  stage in a build folder, not by one ``make signoff``; the release run was one ``make
+  signoff`` from a clean checkout, and missed the skew (82.0 ps at SS).

@@ -88,7 +88,7 @@ report_corners "before ECO"
 set change_file $::env(REPORTS_DIR)/eco_changes.rpt
 set changes [open $change_file w]
 puts $changes [format "%-60s %-24s %-24s %-6s %12s %12s" instance "old master" "new master" reason "before (ps)" "after (ps)"]
-set change_count [dict create setup 0 hold 0 slew 0 buffer 0]
+set change_count [dict create skew 0 setup 0 hold 0 slew 0 buffer 0]
 
 proc record_change {name old new reason before after} {
   puts $::changes [format "%-60s %-24s %-24s %-6s %12.1f %12.1f" $name $old $new $reason $before $after]
@@ -125,8 +125,9 @@ utl::info FLW 171 [format "SLVT share before ECO: %.2f%% of %d cells" [slvt_shar
 
 # FLAVOUR SWAPS
 # The L and SL flavour of a cell share one layout, so a swap between them leaves every wire
-# and the SPEF valid. Clock tree cells are left alone, since a swap there moves the insertion
-# delay and skew of whole branches.
+# and the SPEF valid. The setup, hold and slew swaps leave clock tree cells alone, since a
+# swap there moves the insertion delay and skew of whole branches; only the clock step swaps
+# them, for the skew.
 proc twin_master {name flavour} {
   if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem current] || $current eq $flavour} {
     return ""
@@ -205,6 +206,90 @@ proc output_slack {name delay} {
 
 # A swap is kept only if it gains at least this much at its endpoint.
 set minimum_gain 0.5 ;# ps
+
+# CLOCK SKEW
+# The project's clock check holds the spread of the late clock arrival at SS, over every
+# register and SRAM clock pin, to the requirements' 80 ps. The tree builder does not balance
+# the split clock gates against each other, and a copy that drives only one or a few
+# registers clocks them earliest: on the release run one such copy left 82.0 ps. Every clock
+# cell that drives a clock pin arriving more than skew_target before the latest goes from SL
+# to L, which delays its branch by about 5 ps at SS and keeps every wire. A swap is kept only
+# if that pin's clock moves later. Clock gates are kept out of synthesis and repair by
+# DONT_USE_CELLS, and the split places them as ICGx4 SL, so the swap takes the L twin of the
+# same gate. This runs before the setup and hold steps, so that they see the new arrivals.
+# Cells are found through the timer, since the database escapes the brackets in their names.
+set skew_target 72.0 ;# ps, 8 ps under the check's limit
+set skew_limit 80.0 ;# ps
+
+proc clock_sinks {} {
+  set sinks [sta::all_registers -clock_pins]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# Earliest and latest late arrival, as the project's clock check measures them.
+proc clock_spread {sinks} {
+  set earliest 1e30
+  set latest -1e30
+  foreach pin $sinks {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  if {$latest < $earliest} {
+    error "no clock pin has a clock arrival"
+  }
+  return [list $earliest $latest]
+}
+
+set clock_pins [clock_sinks]
+lassign [clock_spread $clock_pins] earliest latest
+utl::info FLW 177 [format "before ECO, clock at the slow corner: latest %.1f ps, earliest %.1f ps, skew %.1f ps over %d pins" \
+  $latest $earliest [expr {$latest - $earliest}] [llength $clock_pins]]
+set tried {}
+foreach pin $clock_pins {
+  set before [clock_arrival $pin]
+  if {$before eq "" || $before >= $latest - $skew_target} continue
+  set driver [lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0]
+  if {$driver eq ""} continue
+  set cell [$driver instance]
+  set name [get_full_name $cell]
+  if {[dict exists $tried $name]} continue
+  dict set tried $name 1
+  if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+  set old [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)SL$} $old -> stem] || [get_lib_cells -quiet */${stem}L] eq ""} continue
+  swap_master $name ${stem}L
+  set after [clock_arrival $pin]
+  if {$after eq "" || $after - $before < $minimum_gain} {
+    swap_master $name $old
+    continue
+  }
+  record_change $name $old ${stem}L skew $before $after
+}
+lassign [clock_spread $clock_pins] earliest latest
+utl::info FLW 178 [format "after clock swaps, clock at the slow corner: latest %.1f ps, earliest %.1f ps, skew %.1f ps" \
+  $latest $earliest [expr {$latest - $earliest}]]
+if {$latest - $earliest > $skew_limit} {
+  utl::warn FLW 179 [format "clock skew stays %.1f ps over the limit of %.1f ps" \
+    [expr {$latest - $earliest - $skew_limit}] $skew_limit]
+}
 
 # SETUP
 # Each cell of a failing path goes to SL in turn, from the endpoint back, until the endpoint
@@ -589,6 +674,6 @@ foreach corner $::env(CORNERS) {
 puts $changes "# slew after ECO: [worst_slew]"
 puts $changes [format "# SLVT share after ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
 close $changes
-utl::info FLW 175 [format "ECO: %d setup, %d hold and %d slew swaps, %d buffers, SLVT share %.2f%%, changes in %s" \
-  [dict get $change_count setup] [dict get $change_count hold] [dict get $change_count slew] \
+utl::info FLW 175 [format "ECO: %d clock, %d setup, %d hold and %d slew swaps, %d buffers, SLVT share %.2f%%, changes in %s" \
+  [dict get $change_count skew] [dict get $change_count setup] [dict get $change_count hold] [dict get $change_count slew] \
   [dict get $change_count buffer] [slvt_share] $change_file]

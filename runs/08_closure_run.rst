@@ -8,7 +8,10 @@ signoff/dmr.toml --record`` and every own check: flavour swaps alone (ECO of ae0
 swaps with slew and hold buffers (ECO of 081ec83), and that stage again on its own result,
 whose result is the one handed off. The run
 was made stage by stage in the build folder, not as one ``make signoff`` from a clean
-checkout.
+checkout. Its placement stage ran before the slew and load margins of ac33752 were in the
+flow: the placement's ``repair_design`` ran without them (its log shows ``repair_design
+-verbose``), and the clock tree stage and every later one ran with them. The first run of the
+flow of ac33752 from synthesis on is the release run (run record *Release run*).
 
 Verdicts::
 

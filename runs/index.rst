@@ -257,3 +257,53 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (deck)
      - 20,682
      - *Closure run*
+   * - release run: global route (one ``make signoff`` from a clean checkout)
+     - f646920
+     - global route
+     - +1.5
+     - 0.00
+     - 0 violations
+     - 0
+     -
+     -
+     - *Release run*
+   * - release run: routing and final (flow report, one SPEF)
+     - f646920
+     - GDS
+     - -13.4
+     - -0.34
+     - -1.4
+     - 0
+     - 0 (router)
+     -
+     - *Release run*
+   * - release run: ECO, first round
+     - f646920
+     - GDS
+     - +12.1
+     - 0.00
+     - -0.1
+     - 0
+     - 0 (router)
+     -
+     - *Release run*
+   * - release run: ECO, second round
+     - f646920
+     - GDS
+     - +12.5
+     - 0.00
+     - +0.3
+     - 0
+     - 0 (router)
+     -
+     - *Release run*
+   * - release run: whole sign-off and own checks
+     - f646920
+     - sign-off, PASS; check-clock FAIL (skew 82.0 ps at SS)
+     - +12.5
+     - 0.00
+     - +0.3 at FF
+     - 0
+     - 0 (deck)
+     - 20,656
+     - *Release run*

@@ -9,51 +9,56 @@ the best cost. Six SRAM macros hold the collocated vectors and the reference win
 
 <img src="runs/route.png" alt="routed dmr" width="240">
 
-The picture is the final layout of the closure run: the SRAMs in blue on the west and east
+The picture is the final layout of the release run: the SRAMs in blue on the west and east
 edges, the keep-out for the process monitor in red at the northeast corner, and the pins in
 yellow (the bus pins at mid-height on both long edges, the result, clock, reset and scan pins
 on the south edge). `make picture` draws it from the layout that is handed off.
 
-**The closure run's layout is signed off: `SIGNOFF PASS`.** Sign-off is the machine's
-`signoff` command, which this project needs and does not contain, and only its `SIGNOFF PASS`
-is signed off. The closure run (run record *Closure run*: RTL of 8b217d9, flow of ac33752,
-ECO stage of 081ec83 run twice, as `make -f flow.mk eco` now does) passed all 28 checks that
-apply, and every own check passes. Hold at FF passes by only 0.06 ps. The run was made stage
-by stage in the build folder, not as one `make signoff` from a clean checkout, so release 1.0
-has not been made: it waits for that run.
+**Not signed off at the targets: the release run's sign-off is `SIGNOFF PASS`, but its clock
+skew misses by 2 ps.** Sign-off is the machine's `signoff` command, which this project needs
+and does not contain, and only its `SIGNOFF PASS` is signed off. The release run (run record
+*Release run*) is one `make signoff` of commit f646920 from a clean checkout with an empty
+build folder. Its `signoff run --record` passed all 28 checks that apply, and every own check
+passed except check-clock: skew at SS is 82.0 ps against the requirements' 80 ps, from one
+register alone on a split clock gate. `make signoff` therefore failed, and release 1.0 has not
+been made. The ECO stage now starts with a clock step that slows the branches that arrive
+earliest (run record *Release run*, section Third round with the clock step); a `make signoff`
+from a clean checkout with it has not yet run.
 
 ## Targets and results
 
-The figures come from the closure run's whole `signoff run --record` and own checks on the
-result of the second ECO round (the commit after 081ec83 that records them).
+The figures come from the release run (commit f646920): its `signoff run --record` and its own
+checks on the result of the second ECO round.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cadence (bench_block_cycles) | at most 400 cycles | 400 | closure run, sign-off |
-| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | closure run, sign-off |
-| best result latency (bench_result_cycles) | at most 464 | 449 | closure run, sign-off |
-| pass-through (bench_pass_cycles) | exactly 1 | 1 | closure run, sign-off |
-| bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | closure run, sign-off |
-| cells | locked limit 250,000 | 125,976 after synthesis, 132,355 placed | closure run, sign-off |
-| die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | closure run, sign-off |
-| starting utilization | 54% | 53.7% | closure run, check-floorplan |
-| setup at SS, FF, TT, both modes | 0 | +10.7 ps at func/SS | closure run, sign-off |
-| hold | 0 | +0.06 ps at FF, +5.7 ps at TT, +14.0 ps at SS | closure run, sign-off |
-| slew and load | 320 ps, library load limits | pass at SS, TT and FF | closure run, sign-off |
-| clock slew at TT | 60 ps | 32.5 ps | closure run, sign-off |
-| clock insertion at SS | at most 350 ps | 317.5 ps (FF 219.2 ps) | closure run, check-clock |
-| clock skew at SS | at most 80 ps | 66.1 ps (FF 47.6 ps) | closure run, check-clock |
-| SLVT share | at most 35% | 7.9% of cells | closure run, check-vt |
-| static IR drop | 3% per rail | 0.60% (4.2 mV) on VSS | closure run, sign-off |
-| routing, DRC, LVS | clean | clean (DRC as signoff samples it) | closure run, sign-off |
-| west/east pins (exit criterion 2) | match | 176 pairs matched | closure run, check-pins |
-| abutted pair (exit criterion 3) | meet | setup +385.2 ps at SS, hold +113.4 ps at FF | closure run, check-pair |
-| views against the macro | within 10 ps | within 0.3 ps at SS, TT and FF, 870 arcs each | closure run, check-views |
-| power at 943 ps | none | 96.5 mW on the workload run at TT | closure run, sign-off |
+| block cadence (bench_block_cycles) | at most 400 cycles | 400 | release run, sign-off |
+| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | release run, sign-off |
+| best result latency (bench_result_cycles) | at most 464 | 449 | release run, sign-off |
+| pass-through (bench_pass_cycles) | exactly 1 | 1 | release run, sign-off |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | release run, sign-off |
+| cells | locked limit 250,000 | 125,976 after synthesis, 132,019 placed | release run, sign-off |
+| die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | release run, sign-off |
+| starting utilization | 54% | 53.7% | release run, check-floorplan |
+| setup at SS, FF, TT, both modes | 0 | +12.5 ps at func/SS | release run, sign-off |
+| hold | 0 | +0.3 ps at FF, +7.6 ps at TT, +19.3 ps at SS | release run, sign-off |
+| slew and load | 320 ps, library load limits | pass at SS, TT and FF (worst 319.5 ps at FF) | release run, sign-off |
+| clock slew at TT | 60 ps | 30.4 ps | release run, sign-off |
+| clock insertion at SS | at most 350 ps | 318.0 ps (FF 217.9 ps) | release run, check-clock |
+| clock skew at SS | at most 80 ps | **82.0 ps: missed** (FF 56.0 ps) | release run, check-clock |
+| SLVT share | at most 35% | 7.9% of cells | release run, check-vt |
+| static IR drop | 3% per rail | 0.55% (3.8 mV) on VDD and VSS | release run, sign-off |
+| routing, DRC, LVS | clean | clean (DRC as signoff samples it) | release run, sign-off |
+| west/east pins (exit criterion 2) | match | 176 pairs matched | release run, check-pins |
+| abutted pair (exit criterion 3) | meet | setup +381.7 ps at SS, hold +106.0 ps at FF | release run, check-pair |
+| views against the macro | within 10 ps | within 0.3 ps at SS, TT and FF, 870 figures each | release run, check-views |
+| power at 943 ps | none | 96.5 mW on the workload run at TT | release run, sign-off |
 
-The run table is `runs/index.rst`, with a record for each decisive run. `runs/signoff.csv` is
-generated: `signoff run --record` (`make signoff-run`) writes it with the main figures of a
-whole run. There is one level, so flat timing across a hierarchy does not apply.
+The closure run before it (run record *Closure run*, built stage by stage) had passed every
+check, with skew 66.1 ps. The run table is `runs/index.rst`, with a record for each decisive
+run. `runs/signoff.csv` is generated: `signoff run --record` (`make signoff-run`) writes it
+with the main figures of a whole run, here the release run's. There is one level, so flat
+timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -88,7 +93,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | the whole flow from the RTL to GDS, the ECO stage, the hand-off views, `signoff run` with `--record`, and every own check; it fails if any of them fails |
-| `make -f flow.mk synth floorplan place cts grt route final eco` | the flow, one database a stage under `build/flow/`; `eco` writes the variant `eco` that is handed off |
+| `make -f flow.mk synth floorplan place cts grt route final`, then `make -f flow.mk eco` | the flow, one database a stage under `build/flow/`; `eco` runs the ECO stage twice and writes the variant `eco` that is handed off |
 | `make views` | hand-off views of the final layout under `build/views/`: GDS, LEF abstract, netlist, the SDC of each mode, SPEF, and Liberty at SS, TT and FF |
 | `make own-checks` | the own checks on the final layout: pins, clock, Vt, four-state, scan, pair, views and floorplan |
 | `make picture` | the layout picture above |
