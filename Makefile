@@ -61,15 +61,18 @@ early:
 
 # The whole flow to GDS, the ECO on the routed design, the hand-off views, then every
 # check. The ECO is a make of its own, since it starts from the final database that the
-# flow writes. Each check runs even when an earlier one fails, and the target fails if any of
-# them did.
+# flow writes. Sign-off reads no view, so it runs beside the views and the own checks, with
+# its output in build/signoff-run.log; the three corners' models are written side by side.
+# Each check runs even when an earlier one fails, and the target fails if any of them did.
 signoff:
 	$(MAKE) -f flow.mk synth floorplan place cts route final
 	$(MAKE) -f flow.mk eco
-	$(MAKE) views
-	@failed=0; \
-	$(MAKE) signoff-run || failed=1; \
-	$(MAKE) -k own-checks || failed=1; \
+	@failed=0; mkdir -p build; \
+	echo "signoff-run: started beside the views and own checks, log build/signoff-run.log"; \
+	$(MAKE) signoff-run > build/signoff-run.log 2>&1 & run=$$!; \
+	{ $(MAKE) -j3 views && $(MAKE) -k own-checks; } || failed=1; \
+	wait $$run || failed=1; \
+	tail -45 build/signoff-run.log; \
 	exit $$failed
 
 signoff-run:
