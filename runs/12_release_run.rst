@@ -184,9 +184,58 @@ Third round with the clock step
 -------------------------------
 
 The round made the two swaps above and nothing else: no setup, hold or slew miss was left to
-mend, so it kept every wire (clock skew 77.1 ps in the ECO's own timing, setup +12.5 ps,
-hold +0.3 ps at FF). Its whole sign-off and own checks were still running when this record
-was written.
+mend, so it kept every wire. Its log::
+
+   [INFO FLW-0177] before ECO, clock at the slow corner: latest 318.0 ps, earliest 236.0 ps,
+                   skew 82.0 ps over 24577 pins
+   [INFO FLW-0170] skew u_interp.u_lane1.g_bank_row[13].g_half[1].u_shadow_gate.u_icg_split19:
+                   ICGx4_ASAP7_75t_SL to ICGx4_ASAP7_75t_L, 236.0 to 240.9 ps
+   [INFO FLW-0170] skew u_interp.u_lane1.u_row_gate.u_icg_split16: ICGx4_ASAP7_75t_SL to
+                   ICGx4_ASAP7_75t_L, 239.9 to 246.4 ps
+   [INFO FLW-0178] after clock swaps, clock at the slow corner: latest 318.0 ps, earliest
+                   240.9 ps, skew 77.1 ps
+
+The report and GDS steps then ran as in the ECO recipe, the views with ``make views``, and the
+whole sign-off and every own check on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - third round
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - setup at func/SS, hold at FF
+     - +12.5 ps, +0.3 ps
+     - +12.5 ps, +0.3 ps
+   * - power on the workload, TT
+     - 96.453 mW
+     - 96.452 mW
+   * - check-clock, insertion at SS / FF
+     - 318.0 / 217.9 ps
+     - 318.0 / 217.9 ps
+   * - check-clock, skew at SS / FF (limit 80 ps)
+     - 82.0 / 56.0 ps, FAIL
+     - 77.1 / 53.5 ps, PASS
+   * - check-pins, check-vt, check-fourstate, check-scan, check-floorplan
+     - PASS
+     - PASS
+   * - check-pair, setup at SS / hold at FF
+     - +381.7 / +106.0 ps
+     - +381.7 / +106.0 ps
+   * - check-views
+     - within 0.3 ps
+     - within 0.3 ps
+
+The skew passes with 2.9 ps to spare. A register on the row gate copy is now the earliest at
+FF, and the shadow register at SS. The timing figures do not move, because the ten
+registers behind the two copies lie on no critical path.
+
+The views of this round were also written with ``make -j3 views`` into a second folder. The
+models, LEF, netlist and SDC came out byte for byte as the serial ones, and the SPEF differs
+only in its date line, in 7 min against 19.
 
 Not done
 --------

@@ -307,3 +307,13 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (deck)
      - 20,656
      - *Release run*
+   * - third ECO round with the clock step, on the release run's result (side build)
+     - layout of f646920, ECO of 9988126
+     - sign-off, PASS; every own check PASS (skew 77.1 ps at SS)
+     - +12.5
+     - 0.00
+     - +0.3 at FF
+     - 0
+     - 0 (deck)
+     - 20,656
+     - *Release run*

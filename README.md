@@ -22,8 +22,11 @@ build folder. Its `signoff run --record` passed all 28 checks that apply, and ev
 passed except check-clock: skew at SS is 82.0 ps against the requirements' 80 ps, from one
 register alone on a split clock gate. `make signoff` therefore failed, and release 1.0 has not
 been made. The ECO stage now starts with a clock step that slows the branches that arrive
-earliest (run record *Release run*, section Third round with the clock step); a `make signoff`
-from a clean checkout with it has not yet run.
+earliest. Run as a third ECO round on the release run's layout, in a build folder of its own,
+it made two swaps and left a skew of 77.1 ps, and that result passed the whole sign-off and
+every own check (run record *Release run*, section Third round with the clock step). That
+result was not made by one `make signoff` from a clean checkout, so it is not released
+either; such a run with the clock step has not yet been made.
 
 ## Targets and results
 
