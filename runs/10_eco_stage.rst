@@ -65,3 +65,10 @@ RTL change of the closure run removes those nets.
 
 The sign-off run above used ``--only slack,electrical`` on a copy of the configuration, so it
 is a partial run and not a sign-off.
+
+Later changes
+-------------
+
+The stage now runs twice in ``make -f flow.mk eco`` (run record *Closure run*, section Second
+round) and starts with a clock step that swaps the clock cells of the earliest branches from
+SL to L, for the skew (run record *Release run*, section Clock skew).
