@@ -241,6 +241,7 @@ Not done
 --------
 
 - Release 1.0. It needs a ``make signoff`` from a clean checkout of a commit with the clock
-  step, with every own check passing, then ``signoff run signoff/dmr.toml --release``.
+  step, with every own check passing, then ``signoff run signoff/dmr.toml --release``. That
+  run was made later, on commit b097902 (run record *Release 1.0*).
 - The cause in the tree itself: balancing the split gates' branches at the clock tree stage,
   so that no copy with one register leaves the others 20 ps behind.

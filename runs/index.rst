@@ -317,3 +317,23 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (deck)
      - 20,656
      - *Release run*
+   * - release 1.0: flow and both ECO rounds, with the clock step
+     - b097902
+     - GDS
+     - +12.5
+     - 0.00
+     - +0.3
+     - 0
+     - 0 (router)
+     -
+     - *Release 1.0*
+   * - release 1.0: whole sign-off, own checks and ``signoff run --release``
+     - b097902
+     - sign-off, PASS; every own check PASS (skew 77.1 ps at SS); ``--release`` PASS
+     - +12.5
+     - 0.00
+     - +0.3 at FF
+     - 0
+     - 0 (deck)
+     - 20,656
+     - *Release 1.0*

@@ -10,7 +10,7 @@ dmr,excepted_endpoints,0
 dmr,exceptions,1
 dmr,hold_slack_ns,0.000308
 dmr,period_ns,0.943
-dmr,power_mw,96.4528
+dmr,power_mw,96.4519
 dmr,setup_slack_ns,0.012474
 dmr,synth_cells,125976
 dmr,timed_endpoints,137746

@@ -9,59 +9,64 @@ the best cost. Six SRAM macros hold the collocated vectors and the reference win
 
 <img src="runs/route.png" alt="routed dmr" width="240">
 
-The picture is the final layout of the release run: the SRAMs in blue on the west and east
+The picture is the final layout of release 1.0: the SRAMs in blue on the west and east
 edges, the keep-out for the process monitor in red at the northeast corner, and the pins in
 yellow (the bus pins at mid-height on both long edges, the result, clock, reset and scan pins
 on the south edge). `make picture` draws it from the layout that is handed off.
 
-**Not signed off at the targets: the release run's sign-off is `SIGNOFF PASS`, but its clock
-skew misses by 2 ps.** Sign-off is the machine's `signoff` command, which this project needs
-and does not contain, and only its `SIGNOFF PASS` is signed off. The release run (run record
-*Release run*) is one `make signoff` of commit f646920 from a clean checkout with an empty
-build folder. Its `signoff run --record` passed all 28 checks that apply, and every own check
-passed except check-clock: skew at SS is 82.0 ps against the requirements' 80 ps, from one
-register alone on a split clock gate. `make signoff` therefore failed, and release 1.0 has not
-been made. The ECO stage now starts with a clock step that slows the branches that arrive
-earliest. Run as a third ECO round on the release run's layout, in a build folder of its own,
-it made two swaps and left a skew of 77.1 ps, and that result passed the whole sign-off and
-every own check (run record *Release run*, section Third round with the clock step). That
-result was not made by one `make signoff` from a clean checkout, so it is not released
-either; such a run with the clock step has not yet been made.
+**Release 1.0 is commit b097902, signed off at the requirements' targets.** Sign-off is the
+machine's `signoff` command, which this project needs and does not contain, and only its
+`SIGNOFF PASS` is signed off. The release run (run record *Release 1.0*) is one
+`make signoff` of commit b097902 from a clean checkout with an empty build folder, started at
+the beginning of a session: the flow to GDS, both ECO rounds, the views,
+`signoff run --record` and every own check, in 3 h 45 min. Its `signoff run --record` passed
+all 28 checks that apply, every own check passed, and `signoff run signoff/dmr.toml --release`
+on the same build then gave `SIGNOFF PASS` with 29 checks passed and nothing open. The thin
+margins are listed under *Margins* below.
 
 ## Targets and results
 
-The figures come from the release run (commit f646920): its `signoff run --record` and its own
-checks on the result of the second ECO round.
+The figures come from the release run of release 1.0 (commit b097902): its
+`signoff run --record` and its own checks on the result of the second ECO round.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cadence (bench_block_cycles) | at most 400 cycles | 400 | release run, sign-off |
-| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | release run, sign-off |
-| best result latency (bench_result_cycles) | at most 464 | 449 | release run, sign-off |
-| pass-through (bench_pass_cycles) | exactly 1 | 1 | release run, sign-off |
-| bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | release run, sign-off |
-| cells | locked limit 250,000 | 125,976 after synthesis, 132,019 placed | release run, sign-off |
-| die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | release run, sign-off |
-| starting utilization | 54% | 53.7% | release run, check-floorplan |
-| setup at SS, FF, TT, both modes | 0 | +12.5 ps at func/SS | release run, sign-off |
-| hold | 0 | +0.3 ps at FF, +7.6 ps at TT, +19.3 ps at SS | release run, sign-off |
-| slew and load | 320 ps, library load limits | pass at SS, TT and FF (worst 319.5 ps at FF) | release run, sign-off |
-| clock slew at TT | 60 ps | 30.4 ps | release run, sign-off |
-| clock insertion at SS | at most 350 ps | 318.0 ps (FF 217.9 ps) | release run, check-clock |
-| clock skew at SS | at most 80 ps | **82.0 ps: missed** (FF 56.0 ps) | release run, check-clock |
-| SLVT share | at most 35% | 7.9% of cells | release run, check-vt |
-| static IR drop | 3% per rail | 0.55% (3.8 mV) on VDD and VSS | release run, sign-off |
-| routing, DRC, LVS | clean | clean (DRC as signoff samples it) | release run, sign-off |
-| west/east pins (exit criterion 2) | match | 176 pairs matched | release run, check-pins |
-| abutted pair (exit criterion 3) | meet | setup +381.7 ps at SS, hold +106.0 ps at FF | release run, check-pair |
-| views against the macro | within 10 ps | within 0.3 ps at SS, TT and FF, 870 figures each | release run, check-views |
-| power at 943 ps | none | 96.5 mW on the workload run at TT | release run, sign-off |
+| block cadence (bench_block_cycles) | at most 400 cycles | 400 | release 1.0, sign-off |
+| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | release 1.0, sign-off |
+| best result latency (bench_result_cycles) | at most 464 | 449 | release 1.0, sign-off |
+| pass-through (bench_pass_cycles) | exactly 1 | 1 | release 1.0, sign-off |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | release 1.0, sign-off |
+| cells | locked limit 250,000 | 125,976 after synthesis, 132,019 placed | release 1.0, sign-off |
+| die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | release 1.0, sign-off |
+| starting utilization | 54% | 53.7% | release 1.0, check-floorplan |
+| setup at SS, FF, TT, both modes | 0 | +12.5 ps at func/SS | release 1.0, sign-off |
+| hold | 0 | +0.3 ps at FF, +7.6 ps at TT, +19.3 ps at SS | release 1.0, sign-off |
+| slew and load | 320 ps, library load limits | pass at SS, TT and FF (worst 319.5 ps at FF) | release 1.0, sign-off |
+| clock slew at TT | 60 ps | 30.4 ps | release 1.0, sign-off |
+| clock insertion at SS | at most 350 ps | 318.0 ps (FF 217.9 ps) | release 1.0, check-clock |
+| clock skew at SS | at most 80 ps | 77.1 ps (FF 53.5 ps) | release 1.0, check-clock |
+| SLVT share | at most 35% | 7.9% of cells | release 1.0, check-vt |
+| static IR drop | 3% per rail | 0.55% (3.8 mV) on VDD and VSS | release 1.0, sign-off |
+| routing, DRC, LVS | clean | clean (DRC as signoff samples it) | release 1.0, sign-off |
+| west/east pins (exit criterion 2) | match | 176 pairs matched | release 1.0, check-pins |
+| abutted pair (exit criterion 3) | meet | setup +381.7 ps at SS, hold +106.0 ps at FF | release 1.0, check-pair |
+| views against the macro | within 10 ps | within 0.3 ps at SS, TT and FF, 870 figures each | release 1.0, check-views |
+| power at 943 ps | none | 96.5 mW on the workload run at TT | release 1.0, sign-off |
 
-The closure run before it (run record *Closure run*, built stage by stage) had passed every
-check, with skew 66.1 ps. The run table is `runs/index.rst`, with a record for each decisive
-run. `runs/signoff.csv` is generated: `signoff run --record` (`make signoff-run`) writes it
-with the main figures of a whole run, here the release run's. There is one level, so flat
-timing across a hierarchy does not apply.
+### Margins
+
+- Hold at FF passes by 0.3 ps, on one link from a shadow to an active bank register in lane 1.
+- The worst slew at FF is 319.5 ps against 320 ps, on the test enable of a split clock gate.
+- The skew passes by 2.9 ps. A clock gate copy with a single register switches early, and the
+  tree builder does not balance gated branches against each other; the ECO stage's clock
+  step swaps the two earliest copies from SL to L (run record *Release 1.0*).
+
+The release run of f646920 before it (run record *Release run*) had the same figures but a
+skew of 82.0 ps, which the clock step mends; the closure run before that (run record *Closure
+run*, built stage by stage) had passed every check, with skew 66.1 ps. The run table is
+`runs/index.rst`, with a record for each decisive run. `runs/signoff.csv` is generated:
+`signoff run --record` (`make signoff-run`) writes it with the main figures of a whole run,
+here release 1.0's. There is one level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
