@@ -9,22 +9,14 @@ of them on the way east. Each instance has its result stream, clock, reset and s
 south edge, which faces the mode decision of its core.
 
 What the ports do is specified in *dmr interface*, and these notes refer to its sections by
-title. The macro is not signed off at the requirements' targets. The figures below come from
-the closure run (run record *Closure run*), which took the RTL of commit 8b217d9 through the
-flow of ac33752 and the ECO stage of ae03e42, and from the whole ``signoff`` run on its result,
-whose verdict was ``SIGNOFF OPEN``. The ECO stage of 081ec83, run twice, later added slew and
-hold buffers to the same routed design. Its result passed the whole sign-off
-(``SIGNOFF PASS``), and the figures that changed with it are marked. Pin and strap positions
-stand in the tables of their sections and the measured figures in the tables at the end, so
-that a later run can replace them row by row.
-
-The release run (run record *Release run*), one ``make signoff`` of commit f646920 from a
-clean checkout, made a new layout from the same RTL with the same outline, pins and straps.
-Its sign-off passed, but its clock skew at SS is 82.0 ps against 80 ps, so it was not
-released, and its figures have not replaced the ones below. Its main figures are in the
-README and in its run record; those that differ most from the tables below are hold at FF
-(+0.3 ps), the abutted pair (setup +381.7 ps, hold +106.0 ps) and insertion (318.0 ps at SS,
-217.9 ps at FF).
+title. The macro is signed off at the requirements' targets. Release 1.0 is commit b097902,
+and its release run (run record *Release 1.0*) was one ``make signoff`` from a clean checkout.
+It took the RTL through the flow to GDS and both rounds of the ECO stage, wrote the views, and
+ran the whole ``signoff`` run and all own checks on the result. Sign-off gave
+``SIGNOFF PASS``, all own checks passed, and ``signoff run --release`` on the same build passed
+as well. Every figure below comes from release 1.0. Pin and strap positions stand in the tables
+of their sections and the measured figures in the tables at the end, so that a later run can
+replace them row by row.
 
 Placement
 =========
@@ -47,7 +39,7 @@ alternate M6 tracks, 0.128 um apart, with wider gaps where an M6 power strap mee
 Their centres lie on the macro's M6 track grid, 16 nm plus a multiple of 64 nm above the
 origin.
 
-In the abstract of the closure run the band runs from 120.0 to 146.4 um above the south edge,
+In the abstract of release 1.0 the band runs from 120.0 to 146.4 um above the south edge,
 beside the list-0 window SRAMs and far below the keep-out. The pin shapes in the DEF of that run
 are the same. The bits of each bus rise in index order.
 
@@ -71,7 +63,7 @@ South pins
 
 The south pins are on M5, 0.024 um wide and 0.5 um deep, about 0.48 um apart within a group
 and further where an M5 strap passes. They all stand between the two collocated SRAMs. The
-positions are those of the abstract of the closure run, and its DEF agrees with them.
+positions are those of the abstract of release 1.0, and its DEF agrees with them.
 
 ======================================  ==============================
 pins, from the west                     pin centres, x (um)
@@ -90,7 +82,7 @@ Power
 =====
 
 The block grid ends on M7, and its vertical M7 straps are the supply pins. The table gives the
-straps of the closure run, which are the same in its abstract and its DEF.
+straps of release 1.0, which are the same in its abstract and its DEF.
 
 =====================  ===============================================================
 item                   value
@@ -129,8 +121,9 @@ Clock and port timing
 4 ns in the mode ``shift``, and all registers take the rising edge. Inside, a trunk of SLVT
 buffers carries the clock from the pin to the root of the register tree, and the SRAM clock
 pins and the clock gates hang on that tree. The clock gates of the RTL are split into copies
-that each drive at most 16 of their registers within 25 um, with no tree below them, so the
-closure run has 4,344 gates.
+that each drive at most 16 of their registers within 25 um, with no tree below them, so
+release 1.0 has 4,341 gates. Two of them are LVT cells, which the clock step of the ECO stage
+put in place of SLVT to delay the two earliest branches of the tree.
 
 We state the insertion delay in two ways. The mean arrival at the port registers is what
 the port budgets count from. The latest arrival at any register or SRAM clock pin is the
@@ -199,7 +192,7 @@ Scan
 
 Every flop is a scan flop, stitched by location into eight chains that run from ``scan_in[i]``
 to ``scan_out[i]``. The chains shift at 4 ns (250 MHz) in the mode ``shift``. The table gives
-the chains of the closure run, as check-scan traced them in the netlist view.
+the chains of release 1.0, as check-scan traced them in the final netlist.
 
 ================================  ===========================  =========================
 item                              chains 0, 2 and 5            chains 1, 3, 4, 6 and 7
@@ -225,8 +218,7 @@ inverted. The pattern generator takes the polarity of each flop from the netlist
 - The flow gives its paths four cycles of the functional clock, which is no looser than one
   cycle of the shift clock. Sign-off and ``dmr_shift.sdc`` time them in the mode ``shift``.
 
-Worst slack of the ``scan_enable`` paths in the mode ``shift``, from sign-off of the closure
-run:
+Worst slack of the ``scan_enable`` paths in the mode ``shift``, from sign-off of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +229,13 @@ run:
      - TT, setup and hold (ps)
      - FF, setup and hold (ps)
    * - SE pins of the scan flops (24,565)
-     - +2,266.4, +98.1
-     - +2,631.4, +77.1
-     - +2,806.7, +64.5
-   * - test enables of the clock gates (4,344)
-     - +2,114.6, +261.9
-     - +2,345.4, +187.0
-     - +2,473.0, +138.2
+     - +2,226.8, +93.5
+     - +2,609.6, +73.0
+     - +2,790.5, +60.6
+   * - test enables of the clock gates (4,341)
+     - +2,052.6, +280.8
+     - +2,292.9, +200.6
+     - +2,425.9, +148.8
 
 During a shift the east outputs, ``result_valid`` and ``result_data`` carry chain contents. The
 east neighbour shifts at the same time, and mode decision must ignore the result stream until
@@ -319,7 +311,7 @@ database and GDS that the ECO stage of the main flow run leaves in
 Figures
 =======
 
-Every row comes from the closure run. "Sign-off" is its whole ``signoff`` run, and the other
+Every row comes from release 1.0. "Sign-off" is its whole ``signoff`` run, and the other
 checks are the project's scripts, run on the ECO stage's final database or on the views made
 from it.
 
@@ -331,29 +323,28 @@ from it.
      - value
      - check
    * - setup slack in the mode ``func``, SS
-     - +10.7 ps (second ECO round of 081ec83)
+     - +12.5 ps
      - sign-off
    * - mean clock arrival at the port registers
-     - 270.7 ps at SS, 214.7 ps at TT, 184.8 ps at FF
+     - 269.5 ps at SS, 213.4 ps at TT, 183.5 ps at FF
      - sign-off
    * - largest distance of a port register clock from the mean
-     - 17.0 ps at SS, 14.0 ps at TT, 12.6 ps at FF (limit 47.15 ps)
+     - 16.2 ps at SS, 13.1 ps at TT, 12.0 ps at FF (limit 47.15 ps)
      - sign-off
    * - latest clock arrival (insertion delay)
-     - 317.8 ps at SS, 219.7 ps at FF (ECO of 081ec83); 252.5 ps at TT (ECO of ae03e42)
-       (limit 350 ps)
+     - 318.0 ps at SS, 252.2 ps at TT, 217.9 ps at FF (limit 350 ps)
      - check-clock, with the flow's SPEF
    * - clock skew over all register and SRAM clock pins
-     - 66.0 ps at SS, 53.7 ps at TT, 47.4 ps at FF (limit 80 ps)
+     - 77.1 ps at SS, 60.8 ps at TT, 53.5 ps at FF (limit 80 ps)
      - check-clock, with the flow's SPEF
    * - clock slew at the register clock pins, TT
-     - 32.6 ps, none of 24,565 pins over (limit 60 ps)
+     - 30.4 ps, none of 24,565 pins over (limit 60 ps)
      - sign-off
    * - ``clk`` pin capacitance in the models
-     - 9.6 fF at SS, 9.8 fF at TT, 10.1 fF at FF
+     - 9.8 fF at SS, 10.0 fF at TT, 10.3 fF at FF
      - views
    * - abutted pair, 176 chained paths
-     - setup slack +385.2 ps at SS, hold slack +113.5 ps at FF
+     - setup slack +381.7 ps at SS, hold slack +106.0 ps at FF
      - check-pair
    * - models against the macro's timing, 870 port figures a corner
      - within 0.2 ps at SS, 0.3 ps at TT, 0.2 ps at FF (limit 10 ps)
@@ -364,11 +355,11 @@ from it.
    * - abstract over M1 to M4
      - 100% covered outside the keep-out, nothing inside
      - check_abstract
-   * - scan shift simulation of the netlist view
+   * - scan shift simulation of the final netlist
      - 256 bits through each of the 8 chains at 4 ns, no short hold of ``scan_enable``
      - check-scan
    * - static IR drop (estimate)
-     - VDD 0.557% (3.90 mV), VSS 0.604% (4.23 mV), limit 3%
+     - VDD 0.548% (3.83 mV), VSS 0.543% (3.80 mV), limit 3%
      - sign-off
    * - power on the workload run, TT, 943 ps (estimate)
      - 96.5 mW, of it 34.0 mW in the SRAMs and 22.8 mW in the clock
@@ -378,9 +369,12 @@ from it.
        vias only
      - sign-off
 
-The clock check ran at SS and FF in both modes and at TT in the mode ``func``.
+``make signoff`` ran the clock check at SS and FF in both modes, and the pin check on the
+final database. The clock check at TT in both modes and the pin check on the abstract were run
+afterwards, with the same scripts, on the final database, SPEF and abstract of release 1.0.
+Both modes give the same clock figures at each corner.
 
-Worst port slack in the mode ``func``, by port group, from sign-off of the closure run:
+Worst port slack in the mode ``func``, by port group, from sign-off of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -390,26 +384,26 @@ Worst port slack in the mode ``func``, by port group, from sign-off of the closu
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``west_*``
-     - 260.7
-     - 8.1
+     - 259.5
+     - 4.0
    * - ``east_*``
-     - 249.6
-     - 75.1
+     - 260.4
+     - 76.7
    * - ``result_ready``
-     - 103.4
-     - 30.9
+     - 106.4
+     - 25.2
    * - ``rst``
-     - 329.2
-     - 13.8
+     - 326.3
+     - 12.5
    * - ``scan_in``
-     - 193.1
-     - 9.8
+     - 206.8
+     - 7.0
    * - ``result_valid``, ``result_data``
-     - 268.0
-     - 50.7
+     - 247.4
+     - 52.0
    * - ``scan_out``
-     - 149.7
-     - 76.3
+     - 152.7
+     - 77.0
 
 Setup is worst at SS and hold at FF for every group. The mode ``shift`` gives the same hold
 slack on these ports.
@@ -426,40 +420,38 @@ south outputs:
      - TT (ps)
      - FF (ps)
    * - ``west_*``, setup and hold
-     - 8.8, 188.2
-     - -19.8, 156.8
-     - -35.5, 142.2
+     - 11.1, 194.7
+     - -17.9, 159.0
+     - -35.8, 143.7
    * - ``rst``, ``result_ready``, setup and hold
-     - 56.3, 190.7
-     - 22.4, 160.8
-     - 7.6, 142.2
+     - 51.7, 188.1
+     - 17.0, 158.9
+     - 3.8, 140.5
    * - ``scan_in``, setup and hold
-     - -24.2, 205.1
-     - -19.9, 163.1
-     - -21.7, 144.7
+     - -37.1, 204.6
+     - -28.0, 163.5
+     - -25.7, 145.2
    * - ``east_*``, latest and earliest output
-     - 585.3, 412.6
-     - 433.1, 319.5
-     - 345.3, 265.7
+     - 575.8, 410.8
+     - 425.8, 318.4
+     - 340.9, 264.4
    * - ``result_valid``, ``result_data``, latest and earliest output
-     - 477.5, 373.4
-     - 354.6, 287.9
-     - 286.9, 240.0
+     - 497.7, 369.9
+     - 368.0, 286.0
+     - 296.7, 238.4
    * - ``scan_out``, latest and earliest output
-     - 590.0, 431.4
-     - 454.3, 326.9
-     - 382.0, 267.2
+     - 587.8, 420.1
+     - 457.4, 321.2
+     - 384.3, 264.8
 
-Each value is the worst of its group, from the views of the closure run. ``scan_enable`` has
+Each value is the worst of its group, from the views of release 1.0. ``scan_enable`` has
 no arc in the models.
 
 Open items
 ==========
 
-Sign-off of the closure run, on the result of the second round of the ECO stage of 081ec83,
-leaves no check open. Hold at FF passes by 0.06 ps there (0.3 ps on the release run), so the
-macro has no hold margin at FF of its own. The rows below are the misses of the earlier ECO
-results and how they were mended, and the clock skew that the release run leaves open.
+Sign-off of release 1.0 leaves no check open, and all own checks passed, so nothing is open at
+sign-off. Three margins are thin, and the table gives them with their effect on the chip.
 
 .. list-table::
    :header-rows: 1
@@ -469,17 +461,24 @@ results and how they were mended, and the clock skew that the release run leaves
      - figure
      - limit
      - effect on the chip
-   * - hold at FF (closed)
-     - -0.4 ps on 1 endpoint after the first ECO round; +0.06 ps after the second
+   * - hold at FF
+     - +0.3 ps on one path (sign-off)
      - 0 ps
-     - The path is internal, from a shadow-bank flop of lane 1 to an active-bank flop, and now
-       has a buffer. The port arcs stand.
-   * - clock skew at SS (open on the release run)
-     - 82.0 ps on the release run (check-clock); 66.1 ps on the closure run
+     - The path is internal, from a shadow-bank flop of lane 1 to an active-bank flop, so the
+       port arcs stand. The macro has no hold margin at FF of its own.
+   * - slew at FF
+     - 319.5 ps at the test enable of a clock gate copy in lane 1 (sign-off)
+     - 320 ps
+     - Inside the macro, on the ``scan_enable`` tree. Its paths pass in the mode ``shift``
+       with the slack given under *Scan*.
+   * - clock skew at SS
+     - 77.1 ps (check-clock)
      - 80 ps
-     - Inside the macro: one register of lane 1, alone on its clock gate copy, is clocked
-       20 ps before any other. Sign-off times its paths with that clock and they pass, and
-       the port registers stay within 16.2 ps of the mean arrival, so the port arcs stand.
+     - Inside the macro. A clock gate copy with a single register of lane 1 switches early,
+       and the clock step of the ECO stage slows the two earliest copies. Without that step
+       the release run of f646920 (run record *Release run*) had 82.0 ps. Sign-off times these
+       paths with the propagated clock and they pass, and the port registers stay within
+       16.2 ps of the mean arrival, so the port arcs stand.
 
 Not measured
 ------------
@@ -492,6 +491,3 @@ Not measured
 - DRC outside the 103 sampled windows, LVS of the devices (the kit has no LVS deck) and
   antennas (the kit has no antenna rules).
 - Glitch power. The activity comes from a simulation without cell delays.
-- A build from a clean checkout that passes every check. The closure run was built stage by
-  stage in a build folder, not by one ``make signoff``; the release run was one ``make
-  signoff`` from a clean checkout, and missed the skew (82.0 ps at SS).

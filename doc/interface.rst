@@ -48,7 +48,7 @@ the flow, and ``scan_out`` is tied to 0 in the RTL. ASAP7 scan flops have only a
 each flop inverts the bit that it passes on, and the flops of a chain hold it alternately
 inverted and true. A chain of n flops inverts only when n is odd. While ``scan_enable`` is high,
 a bit sampled at ``scan_in[i]`` at edge k is on ``scan_out[i]`` from edge k + n - 1 to edge
-k + n, so the output repeats the input n cycles later. In the layout of the closure run,
+k + n, so the output repeats the input n cycles later. In the layout of release 1.0,
 chains 0, 2 and 5 hold 3,070 flops and pass the bit unchanged, and the other five hold 3,071
 and invert it.
 

@@ -278,7 +278,9 @@ Clocks, reset and modes
   source slot words. Their test enable is ``scan_enable``. Before the clock tree, the flow
   copies each gate once per group of at most 16 of its registers within 25 um, as
   ``ICGx4_ASAP7_75t_SL`` at the group's centre, and the copies drive their registers without
-  a tree below them. The closure run had 4,344 gates after the split.
+  a tree below them. Release 1.0 has 4,341 gates after the split, two of them
+  ``ICGx4_ASAP7_75t_L``, which the ECO stage's clock step put in place of SLVT copies to
+  delay the two earliest branches.
 - Every flop is swapped to a scan flop after floorplan and stitched by location into eight
   chains after global placement. ASAP7 scan flops have only QN, so every flop of a chain
   inverts. A chain with an even number of flops passes a bit through unchanged, and the shift

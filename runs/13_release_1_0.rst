@@ -16,7 +16,7 @@ Verdicts::
    own checks:             pins, clock, Vt, four-state, scan, pair, views and floorplan PASS
    make signoff:           exit 0
    signoff run --release:  SIGNOFF PASS dmr: 29 passed; not applicable: frozen, antenna,
-                           rebuilt, levels, faults (the record check compared 18 figures with
+                           rebuilt, levels, faults (the record check compared 16 figures with
                            runs/signoff.csv and passed)
 
 The ``--release`` run ran in the same clone after ``make signoff``, on the same build, in

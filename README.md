@@ -58,15 +58,16 @@ The figures come from the release run of release 1.0 (commit b097902): its
 - Hold at FF passes by 0.3 ps, on one link from a shadow to an active bank register in lane 1.
 - The worst slew at FF is 319.5 ps against 320 ps, on the test enable of a split clock gate.
 - The skew passes by 2.9 ps. A clock gate copy with a single register switches early, and the
-  tree builder does not balance gated branches against each other; the ECO stage's clock
+  tree builder does not balance gated branches against each other. The ECO stage's clock
   step swaps the two earliest copies from SL to L (run record *Release 1.0*).
 
 The release run of f646920 before it (run record *Release run*) had the same figures but a
-skew of 82.0 ps, which the clock step mends; the closure run before that (run record *Closure
-run*, built stage by stage) had passed every check, with skew 66.1 ps. The run table is
-`runs/index.rst`, with a record for each decisive run. `runs/signoff.csv` is generated:
-`signoff run --record` (`make signoff-run`) writes it with the main figures of a whole run,
-here release 1.0's. There is one level, so flat timing across a hierarchy does not apply.
+skew of 82.0 ps, which the clock step mends. The closure run before that (run record *Closure
+run*, built stage by stage) had passed every check, with skew 66.1 ps. The run table
+(*Runs*) has a row for each decisive run, and each has a record under `runs/`.
+`runs/signoff.csv` is generated: `signoff run --record` (`make signoff-run`) writes it with
+the main figures of a whole run, here release 1.0's. There is one level, so flat timing across
+a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -112,7 +113,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain
-folder elsewhere. The chip team's notes are in doc/integration.rst.
+folder elsewhere. The chip team's notes are *dmr integration*.
 
 ## RTL freeze
 
