@@ -27,10 +27,10 @@ Stages
 ------
 
 Times are from the write times of the flow's logs and the run's own log. Synthesis,
-floorplan, placement, the clock tree, global route and detailed route gave the same files as
-the release run of f646920: the netlist, floorplan, placement and tree databases have the
-same checksums, and detailed routing again left 31,715 violations after its first iteration
-and none at the end.
+floorplan, placement, the clock tree, global route, detailed route and the final report gave
+the same files as the release run of f646920. The netlist and the databases of each stage up
+to ``6_final.odb`` have the same checksums, and only the GDS differs. Detailed routing again
+left 31,715 violations after its first iteration and none at the end.
 
 .. list-table::
    :header-rows: 1
