@@ -6,7 +6,8 @@ The first architecture was reviewed against the requirements before design work 
 working concrete cases through it. Rows R1 to R13 are the faults of that review. Rows S1 to S5
 come from a second review of the same architecture, and rows T1 to T7 from checking the rules of
 the specification against one another. Row U1 records the change of the interpolator made while
-the RTL was built, and row V1 the one change after RTL freeze.
+the RTL was built, row V1 the one change after RTL freeze, and rows from W1 on the changes
+for power in release 1.1.
 
 Each row gives the failing case, the fix now in the specification, and the bench run that
 covers it with its result on the current RTL. All twelve bench runs pass. The mutant check
@@ -269,5 +270,17 @@ survived it.
      - The tap start and the vertical coefficient set are registered once per output column,
        and the horizontal coefficient set once per horizontal filter, each copy kept by
        synthesis. Every copy loads the same value in the same cycle.
+     - all twelve runs
+     - pass
+   * - W1
+     - Release 1.1 change. The six SRAMs drew 34.0 mW of release 1.0's 96.45 mW on the
+       workload at TT. The kit's Liberty charges the macro's clock pin 1.345 pJ at every edge
+       whatever ``ce_in`` is, which is 2.85 mW a macro at 1.06 GHz. The collocated buffers are
+       read once a block, and a list-0 window buffer serves 160 of the 400 cycles of a block.
+     - low
+     - Each SRAM wrapper gates the macro's clock with a clock gate of its own, enabled by the
+       chip enable, with ``scan_enable`` as test enable. The read data then holds between
+       accesses, where the macro gave X, and the logic still takes it only in the cycle after
+       a read.
      - all twelve runs
      - pass

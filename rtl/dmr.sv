@@ -364,6 +364,7 @@ module dmr #(
   dmr_sram_256x128 u_window_ref0_buf0 (
     .clk          (clk),
     .chip_enable  (window_read[0] || window_write[0]),
+    .test_enable  (scan_enable),
     .write_enable (!window_read[0]),
     .address      (window_read[0] ? window_read_address[0] : sram_write_address),
     .write_data   (sram_write_data),
@@ -373,6 +374,7 @@ module dmr #(
   dmr_sram_256x128 u_window_ref0_buf1 (
     .clk          (clk),
     .chip_enable  (window_read[1] || window_write[1]),
+    .test_enable  (scan_enable),
     .write_enable (!window_read[1]),
     .address      (window_read[1] ? window_read_address[1] : sram_write_address),
     .write_data   (sram_write_data),
@@ -382,6 +384,7 @@ module dmr #(
   dmr_sram_256x128 u_window_ref1_buf0 (
     .clk          (clk),
     .chip_enable  (window_read[2] || window_write[2]),
+    .test_enable  (scan_enable),
     .write_enable (!window_read[2]),
     .address      (window_read[2] ? window_read_address[2] : sram_write_address),
     .write_data   (sram_write_data),
@@ -391,6 +394,7 @@ module dmr #(
   dmr_sram_256x128 u_window_ref1_buf1 (
     .clk          (clk),
     .chip_enable  (window_read[3] || window_write[3]),
+    .test_enable  (scan_enable),
     .write_enable (!window_read[3]),
     .address      (window_read[3] ? window_read_address[3] : sram_write_address),
     .write_data   (sram_write_data),
@@ -419,6 +423,7 @@ module dmr #(
   dmr_sram_256x64 u_colloc_buf0 (
     .clk          (clk),
     .chip_enable  (colloc_read[0] || colloc_write[0]),
+    .test_enable  (scan_enable),
     .write_enable (!colloc_read[0]),
     .address      (colloc_read[0] ? colloc_read_address : sram_write_address),
     .write_data   (sram_write_data[63:0]),
@@ -428,6 +433,7 @@ module dmr #(
   dmr_sram_256x64 u_colloc_buf1 (
     .clk          (clk),
     .chip_enable  (colloc_read[1] || colloc_write[1]),
+    .test_enable  (scan_enable),
     .write_enable (!colloc_read[1]),
     .address      (colloc_read[1] ? colloc_read_address : sram_write_address),
     .write_data   (sram_write_data[63:0]),
