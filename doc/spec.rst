@@ -26,10 +26,13 @@ block cadence                          1,600/L = 400 cycles
 direct-cost offset D                   64 cycles, fixed
 best-result latency                    at most 1,600/L + 64 = 464 cycles
 pass-through                           1 cycle
+power on the workload at TT            at most 86.8 mW, the target of release 1.1
 =====================================  =====================================================
 
 Both latencies are counted from the edge that samples the last word of the block job at the
 west pins.
+Power is taken at 943 ps over the whole sustained workload run, the run that measures the
+block cadence. The target is 10% under release 1.0's 96.45 mW on the same run.
 
 Pipeline
 ========

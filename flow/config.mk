@@ -49,12 +49,14 @@ export POST_DETAIL_PLACE_TCL = $(DMR_ROOT)/flow/supply_connect.tcl
 # SLVT clock buffers: the same tree in LVT reached 438 ps of insertion at SS with M5 wire
 # estimates, against the specification's 350 ps, and 386 ps in SLVT.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# Leaves of at most 16 registers within 20 um kept the clock slew at TT under 60 ps. The
-# split clock gates drive their registers directly, so only the clock port's net gets a
-# tree, and the gates are its sinks like the registers.
+# Every clock net gets a tree of its own, the gated ones too, so -clk_nets is not given.
+# Leaves of at most 16 registers within 20 um keep the clock slew at TT under 60 ps below
+# the gates as in the ungated tree. The builder's dummy loads are left out, since they sit
+# on nets that switch every cycle (366 of them on the release 1.0 tree of this placement).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
                   -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
-                  -macro_clustering_size 16 -macro_clustering_max_diameter 20 -clk_nets clk
+                  -macro_clustering_size 16 -macro_clustering_max_diameter 20 \
+                  -dont_use_dummy_load
 export PRE_CTS_TCL = $(DMR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DMR_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

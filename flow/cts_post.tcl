@@ -1,6 +1,41 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc move_loads {from to} {
+  foreach load [clock_loads $from] {
+    $load disconnect
+    $load connect $to
+  }
+}
+
+# The database keeps the brackets of instance names escaped, which the timer reads as a
+# pattern that matches the plain name.
+proc timer_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 # UNGATED TREE
 # Buffers reached from the clock port without passing a clock gate.
 set tree {}
@@ -12,12 +47,9 @@ while {[llength $nets]} {
     foreach load [$net getITerms] {
       set inst [$load getInst]
       if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $tree $inst]} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict set tree $inst [list $net [$iterm getNet]]
-          lappend next [$iterm getNet]
-        }
-      }
+      set out [output_net $inst]
+      dict set tree $inst [list $net $out]
+      lappend next $out
     }
   }
   set nets $next
@@ -38,10 +70,12 @@ if {![llength $leaves]} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the input of the
-# nearest ungated leaf buffer, so it is clocked with that leaf's flops. The macro's
+# Each SRAM is clocked from the input of the nearest ungated leaf buffer, so it is clocked
+# with that leaf's flops. An SRAM with its own clock gate gets its clock through that gate,
+# which stands beside the pin; any other gets a copy of the leaf buffer there. The macro's
 # 25 fF clock pin would slow a shared leaf net.
 set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm clk]
@@ -57,13 +91,24 @@ foreach inst [$block getInsts] {
       set best $distance
     }
   }
+  set source [lindex [dict get $tree $nearest] 0]
+
+  set net [$clock_pin getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    [$gate findITerm CLK] connect $source
+    lappend macro_gates [list $gate $inst $nearest]
+    utl::info FLW 153 "[$gate getName] clocked beside [$nearest getName]"
+    continue
+  }
+
   set buffer [odb::dbInst_create $block [$nearest getMaster] "[$inst getName]_clkbuf"]
   set net [odb::dbNet_create $block "[$inst getName]_clk"]
   $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} { $iterm connect [lindex [dict get $tree $nearest] 0] }
-    if {[$iterm isOutputSignal]} { $iterm connect $net }
-  }
+  [input_iterm $buffer] connect $source
+  [$buffer findITerm Y] connect $net
   $clock_pin connect $net
   set step [expr {$x < $middle ? $dbu : -3 * $dbu}]
   $buffer setLocation [expr {$x + $step}] $y
@@ -72,12 +117,177 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again first.
-# The split clock gates leave each enable with up to 500 gate inputs across a lane, so
-# the enables are buffered for load and slew before timing repair.
 set ::clock_tree_built 1
 source $::env(DMR_SDC)
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder pads branches with delay buffers from its own latency model, which left
+# the registers of one gate up to 80 ps from those of another. Its pads come out, and each
+# gate then gets the chain of small pads that brings the middle of its registers' clock
+# arrivals nearest to the middle of the ungated registers'.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [clock_loads $net] {
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[string match BUF* [$master getName]]} {
+          lappend next [output_net [$load getInst]]
+          continue
+        }
+        lappend pins [timer_pin $load]
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc middle_arrival {pins} {
+  set low 1e30
+  set high -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [expr {($low + $high) / 2}]
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set out [output_net $inst]
+  move_loads $out [[input_iterm $inst] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  incr removed
+}
+estimate_parasitics -placement
+
+# Ungated registers and the gates on the ungated tree
+set gates {}
+set free_pins {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach load [clock_loads $net] {
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend next [output_net $inst]
+      } else {
+        lappend free_pins [timer_pin $load]
+      }
+    }
+  }
+  set nets $next
+}
+set gate_pins [dict create]
+foreach gate $gates {
+  set pins [registers_below [[$gate findITerm GCLK] getNet]]
+  if {[llength $pins]} { dict set gate_pins $gate $pins }
+}
+
+# The first round takes a pad as 20 ps, later rounds use the measured delay. A gate moves
+# only when it is more than 0.6 of a pad off, which keeps it from swinging between rounds.
+set pad_delay 20.0
+set pads {}
+set pad_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set target [middle_arrival $free_pins]
+  set changed 0
+  dict for {gate pins} $gate_pins {
+    set offset [expr {$target - [middle_arrival $pins]}]
+    set clock_pin [$gate findITerm CLK]
+    if {$offset < -0.6 * $pad_delay} {
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {[lsearch -exact $pads $driver] < 0} continue
+      set out [output_net $driver]
+      move_loads $out [[input_iterm $driver] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $out
+      set pads [lsearch -all -inline -not -exact $pads $driver]
+      set changed 1
+      continue
+    }
+    set count [expr {int(floor($offset / $pad_delay + 0.4))}]
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [odb::dbInst_create $block $pad_master "clock_pad_$pad_count"]
+      set net [odb::dbNet_create $block "clock_pad_$pad_count"]
+      $net setSigType CLOCK
+      incr pad_count
+      [input_iterm $pad] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      [$pad findITerm Y] connect $net
+      $clock_pin connect $net
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      lappend pads $pad
+      set changed 1
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach pad $pads {
+    set sum [expr {$sum + [get_property [timer_pin [$pad findITerm Y]] arrival_max_rise] \
+                        - [get_property [timer_pin [input_iterm $pad]] arrival_max_rise]}]
+  }
+  if {[llength $pads]} { set pad_delay [expr {$sum / [llength $pads]}] }
+}
+set target [middle_arrival $free_pins]
+set worst 0.0
+dict for {gate pins} $gate_pins {
+  set offset [expr {[middle_arrival $pins] - $target}]
+  if {abs($offset) > abs($worst)} { set worst $offset }
+}
+utl::info FLW 156 [format "%d builder pads removed, %d pads of %.1f ps on %d gates; worst gate %+.1f ps from the ungated middle of %.1f ps" \
+  $removed [llength $pads] $pad_delay [dict size $gate_pins] $worst $target]
+
+# SRAM GATE DRIVE
+# Each SRAM's own clock gate takes the size whose arrival at the 25 fF pin comes closest
+# to the mean arrival of the registers on the leaf beside it.
+foreach item $macro_gates {
+  lassign $item gate macro leaf
+  set sum 0.0
+  set loads [clock_loads [output_net $leaf]]
+  foreach load $loads {
+    set sum [expr {$sum + [get_property [timer_pin $load] arrival_max_rise]}]
+  }
+  set target [expr {$sum / [llength $loads]}]
+  set macro_pin [timer_pin [$macro findITerm clk]]
+  set cell [get_cells [$gate getName]]
+  set best ""
+  foreach name {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L} {
+    replace_cell $cell $name
+    set difference [expr {abs([get_property $macro_pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $difference < $best_difference} {
+      set best $name
+      set best_difference $difference
+    }
+  }
+  replace_cell $cell $best
+  utl::info FLW 154 [format "%s is %s, %.1f ps from its leaf's registers" [$gate getName] $best $best_difference]
+}
+
+# TIMING REPAIR
+# The gates' enables are buffered for load and slew before timing repair.
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper

@@ -31,3 +31,9 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
+
+# GOALS
+# Release 1.1 target on the workload at TT, 10% under release 1.0's 96.45 mW
+[[goal]]
+figure = "power_mw"
+max = 86.8
