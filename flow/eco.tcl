@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DMR_ROOT)/flow/eco_cells.tcl
 
 # INPUTS
 set inputs [list $::env(ECO_ODB) $::env(DMR_SDC)]
@@ -32,9 +33,10 @@ proc read_corners {} {
   }
 }
 
-# A path that find_timing_paths returns lives only until its next call.
+# A path that find_timing_paths returns lives only until its next call. Its paths come
+# grouped by path group, so only -sort_by_slack puts the worst first.
 proc worst_slack {delay args} {
-  set path [lindex [find_timing_paths -path_delay $delay {*}$args] 0]
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack {*}$args] 0]
   if {$path eq ""} {
     return 1e30
   }
@@ -69,8 +71,21 @@ proc report_corners {stage} {
     set hold [worst_slack min -scenes $corner]
     utl::info FLW 161 [format "%s, %s corner: setup slack %.1f ps, hold slack %.1f ps" $stage $corner $setup $hold]
   }
-  report_tns -max -digits 1
-  report_tns -min -digits 1
+  # The total is summed here over the failing endpoints. The tool's report_tns keeps a
+  # running total, which the trial swaps of this stage left at -10.6 us with no endpoint
+  # failing.
+  foreach delay {max min} {
+    set total 0.0
+    set count 0
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      set total [expr {$total + [sta::time_sta_ui [$path_end slack]]}]
+      incr count
+    }
+    utl::info FLW 163 [format "%s, %s: %d endpoints under zero slack, %.1f ps in all" $stage $delay $count $total]
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  utl::info FLW 164 "$stage, parasitics: [string map {\n " "} [string trim [sta::redirect_string_end]]]"
   utl::info FLW 162 "$stage: worst slew [worst_slew], [sta::max_capacitance_violation_count] pins over the capacitance limit"
 }
 
@@ -124,108 +139,27 @@ proc slvt_share {} {
 utl::info FLW 171 [format "SLVT share before ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
 
 # FLAVOUR SWAPS
-# The L and SL flavour of a cell share one layout, so a swap between them leaves every wire
-# and the SPEF valid. The setup, hold and slew swaps leave clock tree cells alone, since a
-# swap there moves the insertion delay and skew of whole branches; only the clock step swaps
-# them, for the skew.
-proc twin_master {name flavour} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem current] || $current eq $flavour} {
-    return ""
-  }
-  set twin $stem$flavour
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $twin]} {
-      return ""
-    }
-  }
-  if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
-    return ""
-  }
-  return $twin
-}
-
-proc swappable {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc swap_master {name master} {
-  replace_cell [get_cells $name] $master
-  if {[string match *_SL $master]} {
-    incr ::slvt_cells
-  } else {
-    incr ::slvt_cells -1
-  }
-}
-
-# Cells of a path's data section, from the endpoint back to the launching register or port.
-proc path_cells {path_end} {
-  set cells {}
-  foreach pin [[$path_end path] pins] {
-    set name [get_full_name $pin]
-    set slash [string last / $name]
-    if {$slash < 0} break
-    if {[get_property $pin is_register_clock]} break
-    set cell [string range $name 0 [expr {$slash - 1}]]
-    if {$cell ni $cells} {
-      lappend cells $cell
-    }
-  }
-  return $cells
-}
-
-proc failing_paths {delay {margin 0}} {
-  set paths {}
-  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-    lappend paths [get_full_name [$path_end pin]] [path_cells $path_end]
-  }
-  return $paths
-}
-
-# Worst slack over a cell's outputs, which covers every path through it.
-proc output_slack {name delay} {
-  set worst 1e30
-  foreach pin [get_pins -quiet $name/*] {
-    if {[get_property $pin direction] ne "output"} continue
-    set slack [get_property $pin slack_$delay]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 # A swap is kept only if it gains at least this much at its endpoint.
 set minimum_gain 0.5 ;# ps
 
 # CLOCK SKEW
 # The project's clock check holds the spread of the late clock arrival at SS, over every
-# register and SRAM clock pin, to the requirements' 80 ps. The tree builder does not balance
-# the split clock gates against each other, and a copy that drives only one or a few
-# registers clocks them earliest: on the release run one such copy left 82.0 ps. Every clock
-# cell that drives a clock pin arriving more than skew_target before the latest goes from SL
-# to L, which delays its branch by about 5 ps at SS and keeps every wire. A swap is kept only
-# if that pin's clock moves later. Clock gates are kept out of synthesis and repair by
-# DONT_USE_CELLS, and the split places them as ICGx4 SL, so the swap takes the L twin of the
-# same gate. This runs before the setup and hold steps, so that they see the new arrivals.
-# Cells are found through the timer, since the database escapes the brackets in their names.
+# register and SRAM clock pin, to the requirements' 80 ps. The clock tree stage balances
+# the gated branches itself, so this step is a guard that should find nothing to do. Every
+# clock cell that drives a clock pin arriving more than skew_target before the latest goes
+# from SL to L, which delays its branch by about 5 ps at SS and keeps every wire. A swap is
+# kept only if that pin's clock moves later. Clock gates are kept out of synthesis and
+# repair by DONT_USE_CELLS, and the tree stage places them in SL, so the swap takes the L
+# twin of the same gate. This runs before the setup and hold steps, so that they see the
+# new arrivals.
 set skew_target 72.0 ;# ps, 8 ps under the check's limit
 set skew_limit 80.0 ;# ps
 
 proc clock_sinks {} {
   set sinks [sta::all_registers -clock_pins]
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+  foreach cell [get_cells *] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects $cell] {
       if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
         lappend sinks $pin
       }
@@ -302,11 +236,11 @@ for {set round 1} {$round <= 4} {incr round} {
   set kept 0
   foreach {endpoint cells} [failing_paths max $setup_target] {
     foreach name $cells {
-      set before [get_property [get_pins $endpoint] slack_max]
+      set before [endpoint_slack $endpoint max]
       if {$before >= $setup_target} break
       if {[dict exists $tried $name] || ![swappable $name]} continue
       dict set tried $name 1
-      set old [[[$block findInst $name] getMaster] getName]
+      set old [master_name $name]
       set new [twin_master $old SL]
       if {$new eq ""} continue
       if {[slvt_share] + 100.0 / $signal_cells >= $slvt_limit} {
@@ -315,7 +249,7 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       set hold_before [output_slack $name min]
       swap_master $name $new
-      set after [get_property [get_pins $endpoint] slack_max]
+      set after [endpoint_slack $endpoint max]
       set hold_after [output_slack $name min]
       if {$after - $before < $minimum_gain || $hold_after < min(0.0, $hold_before)} {
         swap_master $name $old
@@ -335,15 +269,15 @@ set setup_margin 10.0 ;# ps
 set tried {}
 foreach {endpoint cells} [failing_paths min] {
   foreach name $cells {
-    set before [get_property [get_pins $endpoint] slack_min]
+    set before [endpoint_slack $endpoint min]
     if {$before >= 0} break
     if {[dict exists $tried $name] || ![swappable $name]} continue
     dict set tried $name 1
-    set old [[[$block findInst $name] getMaster] getName]
+    set old [master_name $name]
     set new [twin_master $old L]
     if {$new eq ""} continue
     swap_master $name $new
-    set after [get_property [get_pins $endpoint] slack_min]
+    set after [endpoint_slack $endpoint min]
     if {$after - $before < $minimum_gain || [output_slack $name max] < $setup_margin} {
       swap_master $name $old
       continue
@@ -354,7 +288,7 @@ foreach {endpoint cells} [failing_paths min] {
 set hold_left {}
 foreach {endpoint cells} [failing_paths min] {
   utl::warn FLW 173 [format "%s misses hold by %.1f ps, and no flavour swap on its path helps" \
-    $endpoint [expr {-[get_property [get_pins $endpoint] slack_min]}]]
+    $endpoint [expr {-[endpoint_slack $endpoint min]}]]
   lappend hold_left $endpoint
 }
 
@@ -364,7 +298,7 @@ foreach {endpoint cells} [failing_paths min] {
 proc slew_nets {} {
   set nets {}
   foreach {pin slack} [slew_violations] {
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set net [get_full_name [get_nets -of_objects [eco_pin $pin]]]
     if {![dict exists $nets $net] || $slack < [dict get $nets $net]} {
       dict set nets $net $slack
     }
@@ -378,7 +312,7 @@ set slew_limit [sta::max_slew_check_limit]
 proc net_slew_slack {names} {
   set worst 1e30
   foreach name $names {
-    foreach pin [sta::net_load_pins [get_nets $name]] {
+    foreach pin [sta::net_load_pins [eco_net $name]] {
       set slack [expr {$::slew_limit - [get_property $pin slew_max]}]
       if {$slack < $worst} {
         set worst $slack
@@ -389,12 +323,11 @@ proc net_slew_slack {names} {
 }
 
 dict for {net before} [slew_nets] {
-  foreach driver [sta::net_driver_pins [get_nets $net]] {
-    set name [get_full_name $driver]
-    if {[string first / $name] < 0} continue
-    set name [string range $name 0 [expr {[string last / $name] - 1}]]
+  foreach driver [sta::net_driver_pins [eco_net $net]] {
+    if {[$driver is_top_level_port]} continue
+    set name [get_full_name [$driver instance]]
     if {![swappable $name]} continue
-    set old [[[$block findInst $name] getMaster] getName]
+    set old [master_name $name]
     set new [twin_master $old SL]
     if {$new eq "" || [slvt_share] + 100.0 / $signal_cells >= $slvt_limit} continue
     set hold_before [output_slack $name min]
@@ -448,19 +381,27 @@ if {$reroute} {
 
   set dbu [$block getDbUnitsPerMicron]
   set buffer_cell $::env(ECO_SLEW_BUFFER)
-  set buffered_nets {}
   set index 0
   if {!$slew_buffers} {
     set slew_left {}
   }
   dict for {net before} $slew_left {
     set loads {}
+    foreach {pin slack} [slew_violations] {
+      set load [eco_pin $pin]
+      if {[get_full_name [get_nets -of_objects $load]] ne $net} continue
+      if {[get_property $load direction] eq "input"} {
+        lappend loads $load
+      }
+    }
+    # Where only the driver's own pin is over the limit, every load moves behind the buffer.
+    if {[llength $loads] == 0} {
+      set loads [sta::net_load_pins [eco_net $net]]
+    }
     set x 0
     set y 0
-    foreach {pin slack} [slew_violations] {
-      if {[get_full_name [get_nets -of_objects [get_pins $pin]]] ne $net} continue
-      lappend loads [get_pins $pin]
-      set box [[sta::sta_to_db_inst [[get_pins $pin] instance]] getBBox]
+    foreach load $loads {
+      set box [[sta::sta_to_db_inst [$load instance]] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
     }
@@ -469,23 +410,20 @@ if {$reroute} {
       -buffer_name eco_slew_$index -net_name eco_slew_$index
     # The tool appends a number to both names, so the buffer is found from its loads.
     set buffer_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
-    set buffer [get_full_name [lindex [sta::net_driver_pins [get_nets $buffer_net]] 0]]
-    set buffer [string range $buffer 0 [expr {[string last / $buffer] - 1}]]
+    set buffer [get_full_name [[lindex [sta::net_driver_pins [eco_net $buffer_net]] 0] instance]]
     record_change $buffer - $buffer_cell buffer $before [net_slew_slack [list $net $buffer_net]]
-    dict set buffered_nets $buffer [list $net $buffer_net]
     incr index
   }
   set index 0
   if {$hold_buffers} {
     foreach endpoint $hold_left {
-      set pin [get_pins $endpoint]
+      set pin [eco_pin $endpoint]
       set before [get_property $pin slack_min]
       set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
       set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
       insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location $location \
         -buffer_name eco_hold_$index -net_name eco_hold_$index
-      set buffer [get_full_name [lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0]]
-      set buffer [string range $buffer 0 [expr {[string last / $buffer] - 1}]]
+      set buffer [get_full_name [[lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0] instance]]
       record_change $buffer - $::env(ECO_HOLD_BUFFER) buffer $before [get_property $pin slack_min]
       incr index
     }
@@ -572,13 +510,13 @@ if {$reroute} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
+        dict set changed $net 1
       }
     }
   }
   set destroyed 0
-  foreach name [dict keys $changed] {
-    set wire [[$block findNet $name] getWire]
+  foreach net [dict keys $changed] {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
@@ -657,21 +595,19 @@ if {$reroute} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
   }
-  dict for {buffer nets} $buffered_nets {
-    puts $changes [format "# %s, routed and extracted: slew slack %.1f ps on its input and output nets" $buffer [net_slew_slack $nets]]
-  }
 }
 report_corners "after ECO"
 
 # SUMMARY
+set state "after ECO"
 dict for {reason count} $change_count {
   puts $changes "# $reason changes: $count"
 }
 foreach corner $::env(CORNERS) {
-  puts $changes [format "# %s corner after ECO: setup slack %.1f ps, hold slack %.1f ps" $corner \
+  puts $changes [format "# %s corner %s: setup slack %.1f ps, hold slack %.1f ps" $corner $state \
     [worst_slack max -scenes $corner] [worst_slack min -scenes $corner]]
 }
-puts $changes "# slew after ECO: [worst_slew]"
+puts $changes "# slew $state: [worst_slew]"
 puts $changes [format "# SLVT share after ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
 close $changes
 utl::info FLW 175 [format "ECO: %d clock, %d setup, %d hold and %d slew swaps, %d buffers, SLVT share %.2f%%, changes in %s" \
