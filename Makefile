@@ -89,6 +89,7 @@ picture:
 -include flow.mk
 include checks.mk
 include views.mk
+include power.mk
 
 clean:
 	rm -rf build/bench build/cases

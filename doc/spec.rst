@@ -276,14 +276,18 @@ Clocks, reset and modes
 - The pass-through registers of ``dmr_chain`` have no reset and are never gated, so a
   neighbour's traffic keeps flowing while one instance is reset. Datapath registers without a
   functional need for reset (banks, pipeline data) have none. Every control register has one.
-- Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``dmr_clock_gate``, 163 in all: 121 on the
-  row registers and bank rows of the lanes, 34 on the configuration registers and 8 on the
-  source slot words. Their test enable is ``scan_enable``. Before the clock tree, the flow
-  copies each gate once per group of at most 16 of its registers within 25 um, as
-  ``ICGx4_ASAP7_75t_SL`` at the group's centre, and the copies drive their registers without
-  a tree below them. Release 1.0 has 4,341 gates after the split, two of them
-  ``ICGx4_ASAP7_75t_L``, which the ECO stage's clock step put in place of SLVT copies to
-  delay the two earliest branches.
+- Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``dmr_clock_gate``, 169 in all: 121 on the
+  row registers and bank rows of the lanes, 34 on the configuration registers, 8 on the
+  source slot words and one in each SRAM wrapper. Their test enable is ``scan_enable``. An
+  SRAM's gate is enabled by its chip enable, so the macro is clocked only in cycles that
+  read or write it, and its read data holds between accesses.
+- Before the clock tree, the flow merges the gates that share one enable (163 gates in 109
+  enable domains) and cuts each domain's registers by place into groups of at most 128
+  within 100 um (half perimeter), with one ``ICGx2_ASAP7_75t_SL`` at each group's centre.
+  The tree builder then builds a tree below every gate, and the tree stage pads each gate
+  until the middle of its registers' clock arrivals meets that of the ungated registers.
+  Each SRAM's gate stands beside the macro's clock pin and is fed from the input of the
+  nearest ungated leaf buffer.
 - Every flop is swapped to a scan flop after floorplan and stitched by location into eight
   chains after global placement. ASAP7 scan flops have only QN, so every flop of a chain
   inverts. A chain with an even number of flops passes a bit through unchanged, and the shift
@@ -411,10 +415,10 @@ Power grid and clock tree
   3 mW for each fakeram_256x128 and 2 mW for each fakeram_256x64 (16 mW in all) and the logic
   power from the activity of the sustained workload run.
 - The clock tree runs from the south pin up the centre to the root of the register tree and
-  branches east and west to the lanes. The SRAM clock pins hang on the register tree, and each
-  clock gate is placed at the centre of the registers that it clocks. We aim at 300 ps of
-  insertion and 60 ps of skew at SS, against limits of 350 and 80 ps, counted over every flop
-  and macro clock pin.
+  branches east and west to the lanes. The SRAM clock gates hang on the register tree, and
+  each clock gate is placed at the centre of the registers that it clocks, with a tree of
+  its own below it. The limits are 350 ps of insertion and 80 ps of skew at SS, counted over
+  every flop and macro clock pin, and the tree stage aims at 70 ps of skew before routing.
 - LVT is the main flavour and gives the flops. The clock buffers are SLVT BUFx12, because the
   LVT tree reached about 440 ps of insertion at SS (run record *Clock tree options*). Timing
   repair may use SLVT too, up to 35% of cells in all.
