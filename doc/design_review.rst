@@ -284,3 +284,15 @@ survived it.
        a read.
      - all twelve runs
      - pass
+   * - W2
+     - Release 1.1 change. Release 1.0 copied each clock gate per group of at most 16
+       registers, 4,341 copies on a tree built on the port's net alone. A copy with one
+       register clocked it about 20 ps before the rest, so the skew at SS was 82.0 ps before
+       the ECO's clock step, and the copies' clock pins were three quarters of the pin load
+       of the free-running tree, which drew 22.8 mW.
+     - medium
+     - Gates of one enable are merged and cut by place into groups of at most 128 registers
+       within 100 um, each with a tree of its own, and the tree stage pads every gate to the
+       ungated registers' arrival. The ECO's clock step stays as a guard.
+     - all twelve runs; check-clock on the development run
+     - pass

@@ -337,3 +337,13 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (deck)
      - 20,656
      - *Release 1.0*
+   * - rerun of release 1.0's flow from an empty build, for its power (``base``, no ECO)
+     - fc7cbca
+     - final report; ``signoff run --only power`` 96.452 mW
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - *Power recovery for release 1.1*
