@@ -228,8 +228,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set count [expr {int(floor($offset / $pad_delay + 0.4))}]
     lassign [$gate getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
+      # The net must not share the pad's name, which Verilator refuses in a netlist.
       set pad [odb::dbInst_create $block $pad_master "clock_pad_$pad_count"]
-      set net [odb::dbNet_create $block "clock_pad_$pad_count"]
+      set net [odb::dbNet_create $block "clock_pad_net_$pad_count"]
       $net setSigType CLOCK
       incr pad_count
       [input_iterm $pad] connect [$clock_pin getNet]
