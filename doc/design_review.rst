@@ -294,5 +294,6 @@ survived it.
      - Gates of one enable are merged and cut by place into groups of at most 128 registers
        within 100 um, each with a tree of its own, and the tree stage pads every gate to the
        ungated registers' arrival. The ECO's clock step stays as a guard.
-     - all twelve runs; check-clock on the development run
-     - pass
+     - all twelve runs; clock tree stage of the development run (73.3 ps of skew at SS
+       with placement estimates); check-clock on a routed layout not yet run
+     - open

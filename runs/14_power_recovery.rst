@@ -249,3 +249,38 @@ stage on 8 threads in a build folder of its own.
    * - global route
      - 18.8 min
      - no overflow, setup +0.1 ps, 514 hold buffers
+   * - detailed route
+     - stopped after 79 min
+     - 33,361 violations after iteration 0 (56 min, against 29 min for the ``base`` rerun),
+       iteration 1 at 30% after 20 min; stopped to end the session between runs
+
+The clock tree stage, read as the builds above (placement estimates, clock wires on M5)::
+
+   SS  earliest 282.6 ps (u_interp.u_lane0.pred[23], ungated)  latest 355.9 ps (u_satd.g_slot_word[7].word_q[28])
+       skew 73.3 ps; ungated registers 282.6 to 333.6, gated 293.7 to 355.9, SRAMs 332.4 to 338.6 ps
+   TT  worst register clock slew 44.7 ps; 0 pins over 45 ps
+   gates 449 (443 ICGx2 SL and the six SRAM gates), 3,133 BUFx12 SL, 138 pads; ungated
+   capacitance 8.58 pF at TT against 20.21 pF for release 1.0
+
+The stage log::
+
+   [INFO FLW-0155] 109 enable domains, 163 clock gates before, 443 after; 1 enable buffers removed
+   [INFO FLW-0156] 42 builder pads removed, 138 pads of 22.4 ps on 443 gates; worst gate
+                   +44.6 ps from the ungated middle of 308.1 ps
+
+The skew misses the stage's aim of 70 ps by 3.3 ps. Two things set it. The ungated registers
+spread over 51 ps by themselves, against 24 ps in release 1.0's tree, which had 366 dummy
+loads to even its branches; this tree has none, since they sit on nets that switch in every
+cycle. The stage's padding can only delay a gate, so a gate whose own tree is deep stays
+late: the worst is 44.6 ps after the ungated middle. The ECO's clock step guards the routed
+result. Routing shortened release 1.0's insertion by 19 ps (337.0 ps at the tree stage, 318.0
+ps routed), so this tree should stay under 350 ps, but no routed figure exists yet.
+
+A first attempt to give the tree dummy loads back stopped in ``cts_post.tcl``, which does not
+handle a clock buffer without an output net. Hold repair after the tree added 3,017 buffers,
+against 2,125 for release 1.0's tree on its own placement.
+
+The gate-level netlist of the tree stage first failed to build in Verilator, because the
+stage named each pad and its net alike (``clock_pad_115``). Sign-off's gate-level runs would
+have failed the same way. The nets are now named apart (commit 381fb0f), and the estimates
+below ran on a copy of the databases with the nets renamed.

@@ -347,3 +347,14 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (router)
      - 
      - *Power recovery for release 1.1*
+   * - development run of release 1.1: SRAM clock gates, regional clock gates with a tree
+       under each
+     - f0a1f1b (RTL), a5b5bf1 (flow)
+     - detailed route, stopped in its second iteration
+     - +0.1 at global route
+     - 0.00
+     - 
+     - 0
+     - 
+     - 
+     - *Power recovery for release 1.1*

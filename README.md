@@ -24,6 +24,30 @@ all 28 checks that apply, every own check passed, and `signoff run signoff/dmr.t
 on the same build then gave `SIGNOFF PASS` with 29 checks passed and nothing open. The thin
 margins are listed under *Margins* below.
 
+## Release 1.1 in development
+
+Release 1.1 takes the power on the workload at TT from 96.45 mW to at most 86.8 mW at the
+same clock, outline and targets (the goal on `power_mw` in `signoff/dmr.toml`). Main carries
+its changes, which are not released yet: each SRAM wrapper gates the macro's clock with the
+chip enable (row W1 of the design review), the clock tree stage merges the gates of one
+enable into 443 regional gates with a tree under each and balances them itself (row W2), the
+ECO stage finds cells through the timer, and `make power-estimate` estimates power at any
+stage. The development run of these changes reached detailed routing and was stopped there,
+so it has no routed or signed-off figure. Its figures before routing, against release 1.0's
+flow run the same way (run record *Power recovery for release 1.1*):
+
+| figure | release 1.0 | development run |
+|---|---|---|
+| clock gates after the tree stage | 4,341 | 449 |
+| hold buffers, tree stage | 2,125 | 3,017 |
+| skew / latest clock at SS, tree stage, placement estimates with M5 clock wires | 79.3 / 337.0 ps | 73.3 / 355.9 ps |
+| worst register clock slew at TT, tree stage | 30.5 ps | 44.7 ps |
+| capacitance of the free-running clock at TT | 20.2 pF | 8.6 pF |
+| power on the workload at TT, estimate at the clock tree stage | 96.28 mW | POWER_CTS |
+
+Release 1.1 is not signed off. Its release run, one `make signoff` from a clean checkout, has
+not been made.
+
 ## Targets and results
 
 The figures come from the release run of release 1.0 (commit b097902): its
@@ -111,6 +135,7 @@ Other targets:
 | `make ci-check-place`, `make ci-check-floorplan` | the placement and floorplan checks on the CI placement |
 | `make early` | `signoff run --early` on the CI placement |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make power-estimate POWER_DB=...` | power on the workload at TT for a stage's database, from a gate-level run of the workload in Verilator, grouped by unit and clock gate under `build/power/` (about 25 minutes); `make power-groups POWER_TABLE=...` groups sign-off's own `power/instances.tsv` |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain
 folder elsewhere. The chip team's notes are *dmr integration*.
