@@ -284,3 +284,58 @@ The gate-level netlist of the tree stage first failed to build in Verilator, bec
 stage named each pad and its net alike (``clock_pad_115``). Sign-off's gate-level runs would
 have failed the same way. The nets are now named apart (commit 381fb0f), and the estimates
 below ran on a copy of the databases with the nets renamed.
+
+Power estimate of the development run
+-------------------------------------
+
+``make power-estimate`` on the development run's tree stage and global route databases, the
+same method as for release 1.0's flow above. Both gate-level workload runs passed with the
+bench figures of release 1.0 (block 400, direct 64, result 449 and pass 1 cycles), with the
+activity of every pin annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - release 1.0's flow, tree stage
+     - development run, tree stage
+     - development run, global route
+   * - SRAM macros, with 16.0 fixed
+     - 33.89
+     - 19.80
+     - 19.80
+   * - clock buffers
+     - 18.09
+     - 11.61
+     - 11.94
+   * - register clock pins
+     - 8.89
+     - 8.89
+     - 8.89
+   * - clock gates
+     - 4.79
+     - 0.40
+     - 0.42
+   * - sequential data
+     - 6.91
+     - 6.91
+     - 7.04
+   * - combinational
+     - 17.54
+     - 17.41
+     - 18.17
+   * - repair and hold buffers
+     - 6.16
+     - 6.12
+     - 6.30
+   * - total
+     - 96.28
+     - 71.15
+     - 72.57
+
+Each SRAM's clock now passes 22.4% of the edges to a list-0 window buffer, about 30% to a
+list-1 window buffer and 0.2% to a collocated buffer, and the six macros draw 3.8 mW of their
+Liberty power against 17.9 mW. The clock buffers and gates draw 12.0 mW against 22.9 mW.
+On release 1.0's layout sign-off read 0.2% above the tree stage estimate and 1.7% below the
+global route one, so the development run should land near 71 to 72 mW routed, against the
+target of 86.8 mW. That is an estimate: no routed layout of it exists.

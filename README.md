@@ -43,10 +43,14 @@ flow run the same way (run record *Power recovery for release 1.1*):
 | skew / latest clock at SS, tree stage, placement estimates with M5 clock wires | 79.3 / 337.0 ps | 73.3 / 355.9 ps |
 | worst register clock slew at TT, tree stage | 30.5 ps | 44.7 ps |
 | capacitance of the free-running clock at TT | 20.2 pF | 8.6 pF |
-| power on the workload at TT, estimate at the clock tree stage | 96.28 mW | POWER_CTS |
+| power on the workload at TT, estimate at the clock tree stage | 96.28 mW | 71.15 mW |
+| power on the workload at TT, estimate at global route | 98.14 mW | 72.57 mW |
 
-Release 1.1 is not signed off. Its release run, one `make signoff` from a clean checkout, has
-not been made.
+On release 1.0's layout, sign-off read 96.45 mW, 0.2% above the estimate at the clock tree
+stage and 1.7% below the one at global route. The estimates run the bench's workload on the
+stage's netlist, and on the development run's tree stage it passed with the bench figures
+of release 1.0 (400, 64, 449 and 1 cycles). Release 1.1 is not signed off. Its release run,
+one `make signoff` from a clean checkout, has not been made.
 
 ## Targets and results
 
