@@ -2,12 +2,16 @@
 # Cells are found through the timer. The database escapes the brackets of a timer name
 # (u_chain.east_command_data\[0\]$_DFF_P_), so findInst on the timer's name returns NULL
 # for every register. A name that the timer does not know stops the stage.
-proc eco_cell {name} {
-  set cells [get_cells -quiet $name]
-  if {[llength $cells] != 1} {
-    error "ECO: the timer knows [llength $cells] cells named $name"
+proc eco_object {kind name} {
+  set objects [get_$kind -quiet $name]
+  if {[llength $objects] != 1} {
+    error "ECO: the timer knows [llength $objects] $kind named $name"
   }
-  return [lindex $cells 0]
+  return [lindex $objects 0]
+}
+
+proc eco_cell {name} {
+  return [eco_object cells $name]
 }
 
 proc eco_instance {name} {
@@ -15,19 +19,11 @@ proc eco_instance {name} {
 }
 
 proc eco_pin {name} {
-  set pins [get_pins -quiet $name]
-  if {[llength $pins] != 1} {
-    error "ECO: the timer knows [llength $pins] pins named $name"
-  }
-  return [lindex $pins 0]
+  return [eco_object pins $name]
 }
 
 proc eco_net {name} {
-  set nets [get_nets -quiet $name]
-  if {[llength $nets] != 1} {
-    error "ECO: the timer knows [llength $nets] nets named $name"
-  }
-  return [lindex $nets 0]
+  return [eco_object nets $name]
 }
 
 # FLAVOUR TWINS
