@@ -66,7 +66,16 @@ violations that need a held net to move have no way out.
 Not run
 -------
 
-- The merged stage (new lookups with release 1.0's reroute) has not run on a routed database;
-  its lookup and reporting parts ran in the form above, its reroute is release 1.0's.
+- The merged stage (new lookups with release 1.0's reroute) ran once on the routed database
+  of the ``base`` rerun with both buffer caps at 0, so without a reroute (variant
+  ``ecotest``, 8 threads, about 6 min). It made release 1.0's first-round swaps and wrote
+  ``6_1_fill.odb``::
+
+     [INFO FLW-0163] before ECO, max: 46 endpoints under zero slack, -339.1 ps in all
+     [INFO FLW-0178] after clock swaps, clock at the slow corner: latest 318.4 ps, earliest 241.2 ps, skew 77.3 ps
+     [INFO FLW-0163] after flavour swaps, max: 0 endpoints under zero slack, 0.0 ps in all
+     [INFO FLW-0175] ECO: 2 clock, 5 setup, 0 hold and 2 slew swaps, 0 buffers, SLVT share 7.90%
+
+  Its reroute, which is release 1.0's, has not run in the merged stage.
 - The second round, the final report and a sign-off run on an ECO result were not run in
   this work.
