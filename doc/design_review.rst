@@ -295,5 +295,8 @@ survived it.
        within 100 um, each with a tree of its own, and the tree stage pads every gate to the
        ungated registers' arrival. The ECO's clock step stays as a guard.
      - all twelve runs; clock tree stage of the development run (73.3 ps of skew at SS
-       with placement estimates); check-clock on a routed layout not yet run
+       with placement estimates); check-clock on the routed layout of the release run of
+       9d2af57 before its ECO: 83.9 ps at SS, over the 80 ps limit, and 897 clock nets with
+       a non-default rule that slowed detailed routing fourfold (run record *Release run of
+       9d2af57*)
      - open

@@ -358,3 +358,15 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - *Power recovery for release 1.1*
+   * - first release run of release 1.1 (``base`` routed; stopped in the first ECO round when
+       the session landed)
+     - 9d2af57
+     - final report; check-clock FAIL (skew 83.9 ps at SS); signoff run of some checks
+       on ``base``
+     - +14.8
+     - 0.00
+     - -3.8 at FF
+     - 0
+     - 0 (router)
+     - 20,152
+     - *Release run of 9d2af57*

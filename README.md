@@ -49,8 +49,24 @@ flow run the same way (run record *Power recovery for release 1.1*):
 On release 1.0's layout, sign-off read 96.45 mW, 0.2% above the estimate at the clock tree
 stage and 1.7% below the one at global route. The estimates run the bench's workload on the
 stage's netlist, and on the development run's tree stage it passed with the bench figures
-of release 1.0 (400, 64, 449 and 1 cycles). Release 1.1 is not signed off. Its release run,
-one `make signoff` from a clean checkout, has not been made.
+of release 1.0 (400, 64, 449 and 1 cycles).
+
+A first release run of these changes (commit 9d2af57, run record *Release run of 9d2af57*)
+routed the design without a violation but did not finish within its session: detailed
+routing took 201 min with a peak of 47.8 GB on a 48.3 GB machine, against 50 min and 43.5 GB
+for release 1.0. On its routed layout before the ECO:
+
+| figure | release 1.0 (signed off) | release run of 9d2af57, routed, before the ECO |
+|---|---|---|
+| setup at SS | +12.5 ps | +14.8 ps (flow's final report) |
+| hold at FF | +0.3 ps | -4.4 ps, 8 endpoints (sign-off; the flow's final report read -3.8 ps) |
+| clock insertion / skew at SS (check-clock) | 318.0 / 77.1 ps | 334.8 / 83.9 ps, skew fails |
+| power on the workload at TT (`signoff run --only power,...` on the routed layout) | 96.45 mW | 71.13 mW, within the 86.8 mW goal |
+The skew fails and hold misses by 4.4 ps before the ECO. The first ECO round swapped one clock
+buffer (skew 78.9 ps with its parasitics) and placed eight hold buffers, and the run was
+stopped before the detailed route that they need. The ECO's reroute, the views, the whole
+sign-off run and the own checks have not run on this design. **Release 1.1 is not signed
+off**, and release 1.0 stays the signed-off release.
 
 ## Targets and results
 
