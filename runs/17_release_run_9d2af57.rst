@@ -63,14 +63,14 @@ Why detailed routing is slow
 
 Global routing is lighter than release 1.0's (27.9% against 28.8% of resources, no overflow on
 any layer, 1,090 mm against 1,140 mm of wire), and the cell count is the same (136,964 against
-136,952). The difference is in the clock nets. The final DEF has 445 non-default rules and 897
-nets routed with one, against 13 nets in release 1.0: the tree builder runs once for each of
-the 443 gates and gives each run its own rule (``CTS_NDR_0`` onwards, double width and spacing
-from M1 up) on the upper levels of its tree. The router has to route about 900 nets at double
-width and spacing among the register pins on M1 to M3. This is the likely cause; it has not
-been tested by a run without the rules. The clock tree builder's ``-apply_ndr none`` or
-removing the rule from the gated trees' nets after the tree stage would test it at detailed
-route.
+136,952). The difference is in the clock nets. The final DEF has 445 non-default rules and 897 nets
+routed with one, against 13 nets in release 1.0: the tree builder runs once for each of the
+443 gates and gives each run its own rule (``CTS_NDR_0`` onwards, double spacing at the
+layers' own widths from M1 up) on the top nets of its tree, about two a gate. The router
+thus routes about 900 nets at double spacing among the register pins on M1 to M3. This is the
+likely cause; it has not been tested by a run without the rules. The tree builder's
+``-apply_ndr none``, or removing the rule from the gated trees' nets after the tree stage,
+would test it at detailed route.
 
 Routed figures before the ECO
 -----------------------------
