@@ -62,6 +62,7 @@ for release 1.0. On its routed layout before the ECO:
 | hold at FF | +0.3 ps | -4.4 ps, 8 endpoints (sign-off; the flow's final report read -3.8 ps) |
 | clock insertion / skew at SS (check-clock) | 318.0 / 77.1 ps | 334.8 / 83.9 ps, skew fails |
 | power on the workload at TT (`signoff run --only power,...` on the routed layout) | 96.45 mW | 71.13 mW, within the 86.8 mW goal |
+
 The skew fails and hold misses by 4.4 ps before the ECO. The first ECO round swapped one clock
 buffer (skew 78.9 ps with its parasitics) and placed eight hold buffers, and the run was
 stopped before the detailed route that they need. The ECO's reroute, the views, the whole
