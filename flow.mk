@@ -66,11 +66,12 @@ ci-check-floorplan:
 # between the L and SL flavours, which keeps every wire. Where that is not enough, it adds
 # a few slew and hold buffers and reroutes their nets and neighbours. The detailed route
 # then passes over the whole design again: on the closure run it took 30 minutes and about
-# 44 GB on 8 threads, so the buffers are capped.
+# 44 GB on 8 threads, so the buffers are capped. Since that route covers the whole design
+# whatever the count, the hold cap is 16: the first release 1.1 run needed 8, the old cap.
 ECO_BASE ?= $(FLOW_WORK)/results/asap7/dmr/base
 ECO_THREADS ?= 8
 ECO_MAX_BUFFERS ?= 4
-ECO_MAX_HOLD_BUFFERS ?= 8
+ECO_MAX_HOLD_BUFFERS ?= 16
 ECO_FIRST = $(FLOW_WORK)/results/asap7/dmr/eco1
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmr/eco
 eco_flow = $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) \

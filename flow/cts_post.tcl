@@ -55,6 +55,31 @@ while {[llength $nets]} {
   set nets $next
 }
 
+# CLOCK NET RULES
+# The tree builder gives the top levels of every tree it builds a non-default rule of double
+# spacing, one rule per tree. With a tree under each gate that put 897 nets under 445 rules
+# on the first release 1.1 run, whose detailed route took four times release 1.0's time
+# (201 against 50 min) at a peak of 47.8 GB. The rule stays on the ungated tree from the
+# port, as in release 1.0 (13 nets), and comes off the gated trees, whose nets are short.
+set ungated_nets [dict create]
+dict for {inst pair} $tree {
+  foreach net $pair {
+    if {$net ne "NULL"} { dict set ungated_nets [$net getName] 1 }
+  }
+}
+set kept 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[dict exists $ungated_nets [$net getName]]} {
+    incr kept
+    continue
+  }
+  $net setNonDefaultRule NULL
+  incr cleared
+}
+utl::info FLW 157 "non-default rule kept on $kept ungated clock nets, cleared on $cleared gated ones"
+
 set leaves {}
 dict for {inst pair} $tree {
   if {[lindex $pair 1] eq "NULL"} continue
