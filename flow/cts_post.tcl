@@ -8,6 +8,13 @@ proc output_net {inst} {
   return "NULL"
 }
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { return $iterm }
@@ -200,6 +207,7 @@ estimate_parasitics -placement
 # Ungated registers and the gates on the ungated tree
 set gates {}
 set free_pins {}
+set free_nets [dict create]
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
   set next {}
@@ -214,11 +222,72 @@ while {[llength $nets]} {
         lappend next [output_net $inst]
       } else {
         lappend free_pins [timer_pin $load]
+        dict lappend free_nets [$net getName] [timer_pin $load]
       }
     }
   }
   set nets $next
 }
+# UNGATED OUTLIERS
+# The builder can hang a register straight on an upper level of the ungated tree. On the
+# first release 1.1 run one such register, alone on clknet_6_46__leaf_clk_regs, was the
+# earliest sink of the design, 16 ps before any leaf of 4 or more registers at the tree
+# stage and 19 ps before the next sink once routed, and it alone put the routed skew over
+# the limit. A net whose registers all come more than 0.6 of a pad before the earliest such
+# leaf gets pads in front of its buffer, up to that leaf.
+set pad_count 0
+set floor 1e30
+dict for {name pins} $free_nets {
+  if {[llength $pins] < 4} continue
+  foreach pin $pins { set floor [expr {min($floor, [get_property $pin arrival_max_rise])}] }
+}
+if {$floor > 1e29} {
+  utl::error FLW 159 "no ungated leaf of 4 or more registers"
+}
+set outlier_pads 0
+dict for {name pins} $free_nets {
+  set latest -1e30
+  foreach pin $pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+  set count [expr {int(floor(($floor - $latest) / 20.0 + 0.4))}]
+  if {$floor - $latest < 0.6 * 20.0 || $count < 1} continue
+  set leaf_net [$block findNet $name]
+  set driver [driver_inst $leaf_net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  # On a leaf the pads go in front of its buffer. Where the registers share the net with
+  # buffers of the level below, the pads drive the registers alone.
+  if {[llength [clock_loads $leaf_net]] == [llength $pins]} {
+    set sinks [list [input_iterm $driver]]
+    set where $driver
+  } else {
+    set sinks {}
+    foreach iterm [clock_loads $leaf_net] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend sinks $iterm }
+    }
+    set where [[lindex $sinks 0] getInst]
+  }
+  lassign [$where getLocation] x y
+  set source [[lindex $sinks 0] getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set pad [odb::dbInst_create $block $pad_master "clock_pad_$pad_count"]
+    set net [odb::dbNet_create $block "clock_pad_net_$pad_count"]
+    $net setSigType CLOCK
+    incr pad_count
+    [input_iterm $pad] connect $source
+    [$pad findITerm Y] connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set source $net
+    incr outlier_pads
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  utl::info FLW 158 [format "%s: %d registers at %.1f ps, %d pads in front of %s, up to the earliest leaf of 4 or more at %.1f ps" \
+    $name [llength $pins] $latest $count [$where getName] $floor]
+}
+if {$outlier_pads} { estimate_parasitics -placement }
+
 set gate_pins [dict create]
 foreach gate $gates {
   set pins [registers_below [[$gate findITerm GCLK] getNet]]
@@ -229,7 +298,6 @@ foreach gate $gates {
 # only when it is more than 0.6 of a pad off, which keeps it from swinging between rounds.
 set pad_delay 20.0
 set pads {}
-set pad_count 0
 for {set round 1} {$round <= 3} {incr round} {
   set target [middle_arrival $free_pins]
   set changed 0
