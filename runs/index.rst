@@ -370,3 +370,14 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (router)
      - 20,152
      - *Release run of 9d2af57*
+   * - tree stage ``cts2`` on the placement of the release run of 9d2af57 (4 threads; global
+       route on 6)
+     - 90625d5 (working copy)
+     - global route; tree-stage skew 58.1 ps at SS
+     - +0.70
+     - 0.00
+     - 
+     - 0
+     - 
+     - 
+     - *Clock tree: routed arrivals against the tree stage*
