@@ -100,7 +100,14 @@ delays the launching side of the hold misses above. Both changes are in 90625d5;
 non-default rule one is argued in the run record *Release run of 9d2af57* (detailed route
 time).
 
-Not done here: a detailed route of ``cts2``; the routed skew and hold of these changes come
+A detailed route of ``cts2`` on 7 threads began beside the release run of 90625d5's
+placement. Its first iteration took 24.2 min and left 29,905 violations, with a peak of
+40.7 GB (release run of 9d2af57, with the rule on 897 nets: 48.7 min, 33,412 violations, on 8
+threads). It was stopped 15 min into the second iteration, at 14,695 violations, by a
+watchdog meant to stop it only when the release run reached detailed routing: the
+watchdog's pattern matched its own command line. So the route was not finished here.
+
+Not done here: a finished detailed route of ``cts2``; the routed skew and hold of these changes come
 from the release run of 90625d5. The spread of the routed-to-estimate shift by gate (30 ps)
 is not corrected: a single wire model for the clock cannot follow it, and balancing the pads
 at global route, where layers are assigned, is the next step if the routed skew needs it.
