@@ -293,10 +293,11 @@ survived it.
      - medium
      - Gates of one enable are merged and cut by place into groups of at most 128 registers
        within 100 um, each with a tree of its own, and the tree stage pads every gate to the
-       ungated registers' arrival. The ECO's clock step stays as a guard.
-     - all twelve runs; clock tree stage of the development run (73.3 ps of skew at SS
-       with placement estimates); check-clock on the routed layout of the release run of
-       9d2af57 before its ECO: 83.9 ps at SS, over the 80 ps limit, and 897 clock nets with
-       a non-default rule that slowed detailed routing fourfold (run record *Release run of
-       9d2af57*)
-     - open
+       ungated registers' arrival. The tree builder's non-default rule comes off the gated
+       trees' nets, and a register that the builder hangs on an upper level of the ungated
+       tree gets a pad up to the earliest leaf. The ECO's clock step stays as a guard.
+     - all twelve runs; release run of 9d2af57 (83.9 ps routed, detailed route 201 min, run
+       record *Release run of 9d2af57*); release run of 90625d5: 58.1 ps at SS at the tree
+       stage, 66.9 ps routed, no clock swap by the ECO, detailed route 54.5 min, clock power
+       12.08 mW (run record *Release run of 90625d5*)
+     - pass

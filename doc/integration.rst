@@ -9,14 +9,15 @@ of them on the way east. Each instance has its result stream, clock, reset and s
 south edge, which faces the mode decision of its core.
 
 What the ports do is specified in *dmr interface*, and these notes refer to its sections by
-title. The macro is signed off at the requirements' targets. Release 1.0 is commit b097902,
-and its release run (run record *Release 1.0*) was one ``make signoff`` from a clean checkout.
-It took the RTL through the flow to GDS and both rounds of the ECO stage, wrote the views, and
-ran the whole ``signoff`` run and all own checks on the result. Sign-off gave
-``SIGNOFF PASS``, all own checks passed, and ``signoff run --release`` on the same build passed
-as well. Every figure below comes from release 1.0. Pin and strap positions stand in the tables
-of their sections and the measured figures in the tables at the end, so that a later run can
-replace them row by row.
+title. The macro is signed off at the requirements' targets. Release 1.1 is commit 90625d5,
+and its release run (run record *Release run of 90625d5*) was one ``make signoff`` from a
+clean checkout. It took the RTL through the flow to GDS and both rounds of the ECO stage,
+wrote the views, and ran the whole ``signoff`` run and all own checks on the result.
+Sign-off gave ``SIGNOFF PASS`` and all own checks passed. Release 1.0 (commit b097902, run
+record *Release 1.0*) was signed off the same way and stays buildable. The table of figures
+at the end comes from release 1.1; where a section's figures are still release 1.0's, it
+says so. Pin and strap positions stand in the tables of their sections and the measured
+figures in the tables at the end, so that a later run can replace them row by row.
 
 Placement
 =========
@@ -120,10 +121,11 @@ Clock and port timing
 ``clk`` enters at the centre of the south edge. It runs at 943 ps in the mode ``func`` and at
 4 ns in the mode ``shift``, and all registers take the rising edge. Inside, a trunk of SLVT
 buffers carries the clock from the pin to the root of the register tree, and the SRAM clock
-pins and the clock gates hang on that tree. The clock gates of the RTL are split into copies
-that each drive at most 16 of their registers within 25 um, with no tree below them, so
-release 1.0 has 4,341 gates. Two of them are LVT cells, which the clock step of the ECO stage
-put in place of SLVT to delay the two earliest branches of the tree.
+pins and the clock gates hang on that tree. In release 1.1 the clock gates of one enable are
+merged and cut by place into 443 gates of at most 128 registers within 100 um, each with a
+tree of its own, and the tree stage pads each gate to the arrival of the ungated registers;
+with the six SRAM gates there are 449. The ECO stage changed no clock cell. (Release 1.0
+split the gates into 4,341 copies of at most 16 registers, with no tree below them.)
 
 We state the insertion delay in two ways. The mean arrival at the port registers is what
 the port budgets count from. The latest arrival at any register or SRAM clock pin is the
@@ -311,9 +313,9 @@ database and GDS that the ECO stage of the main flow run leaves in
 Figures
 =======
 
-Every row comes from release 1.0. "Sign-off" is its whole ``signoff`` run, and the other
-checks are the project's scripts, run on the ECO stage's final database or on the views made
-from it.
+Every row of this table comes from release 1.1 (commit 90625d5, run record *Release run of
+90625d5*). "Sign-off" is its whole ``signoff`` run, and the other checks are the project's
+scripts, run on the ECO stage's final database or on the views made from it.
 
 .. list-table::
    :header-rows: 1
@@ -323,46 +325,47 @@ from it.
      - value
      - check
    * - setup slack in the mode ``func``, SS
-     - +12.5 ps
+     - +12.4 ps
+     - sign-off
+   * - hold slack, both modes
+     - +1.6 ps at FF, +7.0 ps at TT, +11.6 ps at SS
      - sign-off
    * - mean clock arrival at the port registers
-     - 269.5 ps at SS, 213.4 ps at TT, 183.5 ps at FF
+     - 280.3 ps at SS, 222.6 ps at TT, 191.9 ps at FF
      - sign-off
    * - largest distance of a port register clock from the mean
-     - 16.2 ps at SS, 13.1 ps at TT, 12.0 ps at FF (limit 47.15 ps)
+     - 33.1 ps (limit 47.15 ps)
      - sign-off
    * - latest clock arrival (insertion delay)
-     - 318.0 ps at SS, 252.2 ps at TT, 217.9 ps at FF (limit 350 ps)
+     - 336.3 ps at SS, 233.0 ps at FF (limit 350 ps)
      - check-clock, with the flow's SPEF
    * - clock skew over all register and SRAM clock pins
-     - 77.1 ps at SS, 60.8 ps at TT, 53.5 ps at FF (limit 80 ps)
+     - 66.9 ps at SS, 50.2 ps at FF (limit 80 ps)
      - check-clock, with the flow's SPEF
    * - clock slew at the register clock pins, TT
-     - 30.4 ps, none of 24,565 pins over (limit 60 ps)
+     - 44.1 ps (limit 60 ps)
      - sign-off
-   * - ``clk`` pin capacitance in the models
-     - 9.8 fF at SS, 10.0 fF at TT, 10.3 fF at FF
-     - views
    * - abutted pair, 176 chained paths
-     - setup slack +381.7 ps at SS, hold slack +106.0 ps at FF
+     - setup slack +396.6 ps at SS, hold slack +82.7 ps at FF
      - check-pair
    * - models against the macro's timing, 870 port figures a corner
-     - within 0.2 ps at SS, 0.3 ps at TT, 0.2 ps at FF (limit 10 ps)
+     - within 0.2 ps at SS, TT and FF (limit 10 ps)
      - check-views
    * - west and east pin pairs
-     - 176 matched, no fault, on the final database and on the abstract
+     - 176 matched, no fault, on the final database
      - check-pins
    * - abstract over M1 to M4
-     - 100% covered outside the keep-out, nothing inside
+     - passed
      - check_abstract
-   * - scan shift simulation of the final netlist
-     - 256 bits through each of the 8 chains at 4 ns, no short hold of ``scan_enable``
+   * - scan chains
+     - 8 chains traced, no flop off a chain; shift simulation passed
      - check-scan
    * - static IR drop (estimate)
-     - VDD 0.548% (3.83 mV), VSS 0.543% (3.80 mV), limit 3%
+     - 0.45% (3.12 mV), limit 3%
      - sign-off
    * - power on the workload run, TT, 943 ps (estimate)
-     - 96.5 mW, of it 34.0 mW in the SRAMs and 22.8 mW in the clock
+     - 71.36 mW, of it 19.88 mW in the SRAMs and 12.08 mW in the clock (release 1.0: 96.45,
+       33.97 and 22.80 mW)
      - sign-off
    * - routing, DRC, LVS
      - clean, with DRC on the 103 of 512 windows that sign-off samples and LVS on metal and
@@ -370,9 +373,11 @@ from it.
      - sign-off
 
 ``make signoff`` ran the clock check at SS and FF in both modes, and the pin check on the
-final database. The clock check at TT in both modes and the pin check on the abstract were run
-afterwards, with the same scripts, on the final database, SPEF and abstract of release 1.0.
-Both modes give the same clock figures at each corner.
+final database; both modes give the same clock figures. The clock check at TT, the pin check
+on the abstract and the ``clk`` pin capacitance of the models were not read for release 1.1.
+The port tables below are release 1.0's and were not measured again for release 1.1; its
+port registers' clock lies 10.8 ps later at SS than release 1.0's (280.3 against 269.5 ps),
+so its clock-to-output arcs move later and its setup arcs earlier by about that much.
 
 Worst port slack in the mode ``func``, by port group, from sign-off of release 1.0:
 
@@ -450,8 +455,8 @@ no arc in the models.
 Open items
 ==========
 
-Sign-off of release 1.0 leaves no check open, and all own checks passed, so nothing is open at
-sign-off. Three margins are thin, and the table gives them with their effect on the chip.
+Sign-off of release 1.1 leaves no check open, and all own checks passed, so nothing is open at
+sign-off. One margin is thin, and the table gives it with its effect on the chip.
 
 .. list-table::
    :header-rows: 1
@@ -462,23 +467,15 @@ sign-off. Three margins are thin, and the table gives them with their effect on 
      - limit
      - effect on the chip
    * - hold at FF
-     - +0.3 ps on one path (sign-off)
+     - +1.6 ps (sign-off), after two hold buffers of the ECO stage on links between bank
+       registers of the lanes
      - 0 ps
-     - The path is internal, from a shadow-bank flop of lane 1 to an active-bank flop, so the
-       port arcs stand. The macro has no hold margin at FF of its own.
-   * - slew at FF
-     - 319.5 ps at the test enable of a clock gate copy in lane 1 (sign-off)
-     - 320 ps
-     - Inside the macro, on the ``scan_enable`` tree. Its paths pass in the mode ``shift``
-       with the slack given under *Scan*.
-   * - clock skew at SS
-     - 77.1 ps (check-clock)
-     - 80 ps
-     - Inside the macro. A clock gate copy with a single register of lane 1 switches early,
-       and the clock step of the ECO stage slows the two earliest copies. Without that step
-       the release run of f646920 (run record *Release run*) had 82.0 ps. Sign-off times these
-       paths with the propagated clock and they pass, and the port registers stay within
-       16.2 ps of the mean arrival, so the port arcs stand.
+     - The paths are internal, so the port arcs stand. The macro has little hold margin at
+       FF of its own.
+
+Release 1.0's thin margins are gone in release 1.1: the worst slew at FF is 28.2 ps under the
+limit (release 1.0: 0.5 ps), and the clock skew at SS is 66.9 ps with no clock swap by the ECO
+stage (release 1.0: 77.1 ps after two).
 
 Not measured
 ------------

@@ -381,3 +381,13 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 
      - 
      - *Clock tree: routed arrivals against the tree stage*
+   * - release run of release 1.1 (``make signoff`` from a clean checkout; variant ``eco``)
+     - 90625d5
+     - SIGNOFF PASS, every own check passed; power 71.36 mW
+     - +12.4
+     - 0.00
+     - +1.6 at FF
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 19,944
+     - *Release run of 90625d5*
