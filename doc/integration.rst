@@ -13,7 +13,8 @@ title. The macro is signed off at the requirements' targets. Release 1.1 is comm
 and its release run (run record *Release run of 90625d5*) was one ``make signoff`` from a
 clean checkout. It took the RTL through the flow to GDS and both rounds of the ECO stage,
 wrote the views, and ran the whole ``signoff`` run and all own checks on the result.
-Sign-off gave ``SIGNOFF PASS`` and all own checks passed. Release 1.0 (commit b097902, run
+Sign-off gave ``SIGNOFF PASS``, all own checks passed, and ``signoff run --release`` on the
+same build passed as well. Release 1.0 (commit b097902, run
 record *Release 1.0*) was signed off the same way and stays buildable. The table of figures
 at the end comes from release 1.1; where a section's figures are still release 1.0's, it
 says so. Pin and strap positions stand in the tables of their sections and the measured

@@ -194,8 +194,9 @@ abstract, four-state, scan and floorplan checks (starting utilization 53.8%).
 Release bars
 ------------
 
-``signoff run signoff/dmr.toml --release --out build/signoff/release`` was started on the same
-build at 06:22 and had not finished when this record was first written.
+``signoff run signoff/dmr.toml --release --out build/signoff/release`` on the same build,
+06:22 to 06:59, gave ``SIGNOFF PASS dmr: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with nothing open and the same figures as the recorded run.
 
 Issue items
 -----------

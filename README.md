@@ -23,8 +23,8 @@ workload at TT of 71.36 mW against release 1.0's 96.45 mW.** The release run (ru
 an empty build folder, started 53 minutes into a session: the flow to GDS, both ECO rounds,
 the views, `signoff run --record` and every own check, in 4 h 32 min. Its
 `signoff run --record` passed all 28 checks that apply, with the goal of at most 86.8 mW on
-`power_mw`, and every own check passed; `signoff run signoff/dmr.toml --release` on the same
-build is given in the run record.
+`power_mw`, every own check passed, and `signoff run signoff/dmr.toml --release` on the same
+build then gave `SIGNOFF PASS` with 29 checks passed and nothing open.
 
 **Release 1.0 is commit b097902, signed off at the requirements' targets.** Its release run
 (run record *Release 1.0*) is one `make signoff` of commit b097902 from a clean checkout with
