@@ -6,8 +6,9 @@ The first architecture was reviewed against the requirements before design work 
 working concrete cases through it. Rows R1 to R13 are the faults of that review. Rows S1 to S5
 come from a second review of the same architecture, and rows T1 to T7 from checking the rules of
 the specification against one another. Row U1 records the change of the interpolator made while
-the RTL was built, row V1 the one change after RTL freeze, and rows from W1 on the changes
-for power in release 1.1.
+the RTL was built, row V1 the one change after RTL freeze, rows from W1 on the changes
+for power in release 1.1, and rows E1 to E3 the review of release 1.2, the rate term built as
+a functional ECO.
 
 Each row gives the failing case, the fix now in the specification, and the bench run that
 covers it with its result on the current RTL. All twelve bench runs pass. The mutant check
@@ -301,3 +302,36 @@ survived it.
        stage, 66.9 ps routed, no clock swap by the ECO, detailed route 54.5 min, clock power
        12.08 mW (run record *Release run of 90625d5*)
      - pass
+   * - E1
+     - Release 1.2 review. The plan routed only the touched nets and promised well under
+       40 GB. Release 1.1's held-net reroute stopped at 4 violations that needed a held net to
+       move (24.4 GB), the whole-design route peaked at 43.7 GB without a timer, and the base's
+       own ECO round at 47.1 GB on a 48.3 GB machine. A size goal on nets rerouted taken from
+       the patch alone fails if the route falls back to the whole design.
+     - high
+     - Every ECO route runs in a process with no timer or parasitics. It holds the untouched
+       nets and frees held nets in a window around each remaining violation, and falls back
+       to a whole-design route in a process of its own. The size goals are set from the patch
+       and the route method before the release run.
+     - ECO run record (method, passes, time and peak memory of every route); ``make signoff``
+       on a 48 GB machine without swap
+     - open
+   * - E2
+     - Release 1.2 review. The framing case sends an own opcode-6 header 0xEC012345 and then a
+       SWAP. With lambda in header bits [5:0] that activates lambda = 5 for four jobs, and 4
+       of its 9 best words differ from the expected file of release 1.1.
+     - medium
+     - lambda sits in header bits [24:19], which are 0 in every opcode-6 header of release
+       1.1's cases.
+     - the twelve runs of release 1.1 on the patched RTL and its netlists
+     - open
+   * - E3
+     - Release 1.2 review. The interface states that chains 0, 2 and 5 hold 3,070 flops and
+       pass the bit unchanged and the others 3,071 and invert. An odd number of new flops on a
+       chain flips its parity, and a test program written from the released figures would
+       read that chain wrongly.
+     - low
+     - New flops go into the chains in even numbers where the chains allow, and the interface
+       and integration notes restate every chain's length and parity from the ECO's layout.
+     - scan shift simulation through every chain on the ECO's layout
+     - open

@@ -98,13 +98,15 @@ opcode  name         words  effect
 3       TABLE        1      writes one shadow table entry and starts its ratio division
 4       SWAP         1      copies the shadow configuration to the active one
 5       JOB          3      block job
-6, 7    unknown      any    discarded up to the next header
+6       RATE         1      writes the shadow lambda
+7       unknown      any    discarded up to the next header
 ======  ===========  =====  ================================================================
 
 Fields
 ------
 
-Bits that are not listed here are written as 0 and ignored.
+Bits that are not listed here are written as 0 and ignored. Release 1.1 discarded opcode 6,
+and a RATE header with lambda = 0 leaves every result as it was there.
 
 ==========  ========  =========  ============================================================
 packet      word      bits       field
@@ -116,6 +118,7 @@ TABLE       header    [23:20]    entry (collocated reference index)
 TABLE       header    [16]       no-scaling flag
 TABLE       header    [15:8]     tb, signed
 TABLE       header    [7:0]      td, signed
+RATE        header    [24:19]    lambda, unsigned (0 to 63)
 JOB         header    [23:16]    bx, block x in 8-pixel units (0 to 255)
 JOB         header    [15:8]     by, block y in 8-pixel units (0 to 255)
 JOB         header    [7]        collocated buffer
@@ -141,8 +144,8 @@ of 8 entries and takes one command credit. Commands are executed in FIFO order.
 
 - A header that arrives before the open packet is complete ends it. The incomplete packet is
   discarded and never executed, and the new header starts a packet.
-- Payload words beyond the length of a packet, and every word of a packet with opcode 6 or 7,
-  are discarded.
+- Payload words beyond the length of a packet, and every word of a packet with opcode 7, are
+  discarded.
 - Payload words that follow the header of another instance's packet are not taken.
 - Discarded words free their FIFO entries and return their credits like any other.
 - A word that finds its FIFO full is dropped. This is a sender error, and the packet may then
@@ -151,8 +154,8 @@ of 8 entries and takes one command credit. Commands are executed in FIFO order.
 Configuration
 =============
 
-Configuration is double-buffered. CODEC, DISTANCE and TABLE write the shadow copy, and SWAP
-copies the whole shadow copy to the active one.
+Configuration is double-buffered. CODEC, DISTANCE, TABLE and RATE write the shadow copy, and
+SWAP copies the whole shadow copy to the active one.
 
 ==========================  ========================  ==========  ================
 register                    width                     written by  reset value
@@ -164,6 +167,8 @@ shadow table entry 0 to 15  tb 8, td 8, flag 1, q 15  TABLE       all fields 0
 active codec                1                         SWAP        0 (H.264)
 active dist1                8, signed                 SWAP        0
 active table entry 0 to 15  tb 8, td 8, flag 1, q 15  SWAP        all fields 0
+shadow lambda               6, unsigned               RATE        0
+active lambda               6, unsigned               SWAP        0
 ==========================  ========================  ==========  ================
 
 - TABLE also computes the entry's ratio ``q = floor(16384/|tb|)``, or 0 when tb = 0. Ratio
@@ -172,8 +177,10 @@ active table entry 0 to 15  tb 8, td 8, flag 1, q 15  SWAP        all fields 0
   wins.
 - SWAP takes effect once every ratio division ahead of it is done and the job ahead of it has
   read its table entry. The commands behind a waiting SWAP wait too.
-- A job takes a snapshot of the active codec, the active dist1 and the one active entry that it
-  uses when it starts. No later packet changes a job that has started.
+- A job takes a snapshot of the active codec, the active dist1, the active lambda and the one
+  active entry that it uses when it starts. No later packet changes a job that has started.
+- Of two RATE packets before a SWAP, the later one wins. A RATE packet is executed in FIFO
+  order like CODEC and does not wait for a ratio division.
 
 Fill bus
 ========
@@ -414,10 +421,19 @@ absolute value, ``sign(x)`` is -1, 0 or +1, and
     coefficient of a sub-block has the parity of the sum of its 16 differences, so S is always
     even and the cost equals S/2.
 
-13. Select takes the minimum of (cost, k), compared as a pair, so a tie goes to the lower index.
+13. Each candidate is scored with the lambda of the job's snapshot.
 
-14. The direct cost is cost(12). The best index kb and its cost, the refined vectors
-    v0(kb) and v1(kb), and the flags late, saturation, window0 and window1 complete the block.
+    .. code-block:: text
+
+       rate(k) = lambda * (|dx| + |dy|)              0 to 252
+       J(k)    = cost(k) + rate(k)                   0 to 32,892
+
+    Select takes the minimum of (J(k), k), compared as a pair, so a tie goes to the lower
+    index. With lambda = 0, J(k) = cost(k) and the choice is that of release 1.1.
+
+14. The direct cost is cost(12), and J(12) = cost(12) because (0,0) has no rate. The best
+    index kb, its cost cost(kb) and its rate term rate(kb), the refined vectors v0(kb) and
+    v1(kb), and the flags late, saturation, window0 and window1 complete the block.
 
 Result stream
 =============
@@ -450,10 +466,14 @@ bits        direct-cost word             best-result word
 [36]        saturation                   saturation
 [35]        window0                      window0
 [34]        window1                      window1
-[33:20]     0                            0
+[33:28]     0                            0
+[27:20]     0                            rate(kb)
 [19:15]     0                            best index kb
-[14:0]      direct cost                  best cost
+[14:0]      direct cost                  cost(kb)
 ==========  ===========================  ===========================
+
+The best word carries the SATD cost of the chosen candidate and its rate term apart, so the
+score J(kb) is their sum.
 
 ==========  ==================================================
 bits        vector word
@@ -583,9 +603,29 @@ Conflicts and special cases
    * - ENUMERATE
      - The instance takes the field as its ID unless it is in reset, and forwards the field
        plus one. As a header it ends any open packet. It takes no entry and no credit.
-   * - Unknown opcode (6 or 7)
+   * - Unknown opcode (7)
      - Its words enter the FIFO, are discarded and return their credits. Framing resumes at the
        next header.
+   * - RATE while blocks are in flight
+     - It writes the shadow lambda only. Started jobs keep the lambda of their snapshot for all
+       25 candidates, also while the next job has started and its own lambda differs.
+   * - RATE and SWAP
+     - They act in command order. A SWAP behind a RATE activates its lambda, and a RATE behind
+       a SWAP waits for the next SWAP. A job takes the active lambda when it starts, so a
+       RATE and SWAP that arrive after edge c of a job never change that job.
+   * - RATE header while a job packet is open
+     - The header ends the job packet, which is discarded and never executed. The RATE is
+       executed.
+   * - RATE with payload words
+     - The header is executed, and the payload words are discarded with their credits
+       returned.
+   * - Reset with RATE packets in flight
+     - A RATE that arrives at edges a to b is not taken. One taken before edge a may or may not
+       have been executed, and reset sets both lambdas to 0 in either case.
+   * - lambda = 0
+     - Every result word is the same as without the rate term.
+   * - Two candidates with equal J
+     - The lower index wins, also when their costs differ.
    * - Truncated packet
      - The next header ends it. It is discarded, never executed, and its credits return.
    * - Extra payload words

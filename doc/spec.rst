@@ -7,8 +7,9 @@ block it reads the collocated vector, scales it by picture distances into a list
 vector (H.264 or AVS2 rules, one division per block), and tries 25 quarter-pel deltas around
 them. Each delta is added to list 0, and its distance-scaled, sign-reversed copy is added to
 list 1. Every candidate is interpolated in both references, averaged, and scored against the
-source block by SATD. The unit returns the direct-mode cost, the best delta with its cost, and
-both refined vectors.
+source block by SATD, and from release 1.2 a rate term, lambda times the delta's length, is
+added to the score. The unit returns the direct-mode cost, the best delta with its cost and
+rate term, and both refined vectors.
 
 The unit is hardened once in ASAP7 as the macro ``dmr`` and arrayed eight times, in two abutted
 rows of four. Ports, word formats, the per-block arithmetic and the rules that a sender must keep
@@ -55,7 +56,7 @@ Candidate order
 
 The loop evaluates (0,0) first, because its cost is the direct-mode cost, and then the rest of
 the column dx = 0. It continues with dx = -2, -1, +1, +2, each with dy = -2 to +2, so one
-horizontal filter pass serves the five candidates of one dx. Select compares (cost, index)
+horizontal filter pass serves the five candidates of one dx. Select compares (J, index)
 pairs, so the order does not change the result.
 
 The first candidate streams through the filters as its rows arrive, two read cycles a row.
@@ -123,8 +124,8 @@ Result queue
 ------------
 
 ``dmr_result`` keeps two block contexts and the output register. A context holds the block's
-position, flags, direct cost, best index and cost and its two vectors, which are refined in
-place when the best index arrives. Each word is formed from the context as it is loaded into
+position, flags, lambda, direct cost, best index, cost and rate term and its two vectors, which
+are refined in place when the best index arrives. Each word is formed from the context as it is loaded into
 the output register.
 
 - A job starts only when a context is free, and takes it at ``job_start``.
@@ -148,9 +149,9 @@ a no-scaling flag and the ratio ``q = floor(16384/|tb|)``.
   TABLE packet is executed, on a second divider in the command decoder, so a job never waits
   for it. The product ``R = |dist1| x q`` is formed in the front end from the job's snapshot. A
   change of dist1 therefore needs no new division.
-- Configuration is double-buffered. CODEC, DISTANCE and TABLE packets write the shadow copy,
+- Configuration is double-buffered. CODEC, DISTANCE, TABLE and RATE packets write the shadow copy,
   and a SWAP packet copies it to the active copy in command order. A job takes its snapshot of
-  the active codec, dist1 and table entry when it starts, so a later packet never changes a
+  the active codec, dist1, lambda and table entry when it starts, so a later packet never changes a
   block in flight. A SWAP right behind a job waits until that job has read its table entry.
 
 Patches and filter banks
@@ -207,7 +208,7 @@ module                                  function
 ======================================  ===========================================================
 ``dmr``                                 top, SRAM instances, reset register ``rst_q``
 ``dmr_chain``                           west-to-east pass-through registers, enumeration, tag match
-``dmr_command``                         command FIFO, packet decode, configuration, ratio divider, job start
+``dmr_command``                         command FIFO, packet decode, configuration and lambda, ratio divider, job start
 ``dmr_fill``                            fill FIFO, writes to the SRAMs and source slots, hold rule
 ``dmr_colloc``                          collocated read, job division, scale factor, vectors, clip, list-1 copies
 ``dmr_divider``                         radix-4 divider, 8 cycles a division (used twice)
@@ -215,7 +216,7 @@ module                                  function
 ``dmr_interp``                          two lanes, the candidate sequence, prediction stream
 ``dmr_interp_lane``                     row alignment, shadow and active banks, both codecs' filters
 ``dmr_satd``                            source slots, average, difference, 4x4 Hadamard, rounded half-sum
-``dmr_select``                          direct cost, running minimum, ties to the lower index
+``dmr_select``                          direct cost, rate term, running minimum, ties to the lower index
 ``dmr_result``                          block contexts, output register, credits, valid/ready
 ``dmr_sram_256x128``                    wrapper of ``fakeram_256x128``
 ``dmr_sram_256x64``                     wrapper of ``fakeram_256x64``
@@ -294,6 +295,32 @@ Clocks, reset and modes
   simulation takes the parity of each chain from the traced netlist.
 - Enumeration and scan shift are row-wide operations, done with no instance of the row in
   reset. A row is reset after scan shift and before traffic.
+
+Rate term
+=========
+
+Release 1.2 ranks candidates by J = D + lambda x R, the usual rate-constrained score, where D is
+the SATD cost and R the delta's length ``|dx| + |dy|`` in quarter pels (0 to 4). The rules are
+in *dmr interface*, sections Configuration and Per-block arithmetic.
+
+- RATE writes a 6-bit shadow lambda in the command decoder, SWAP copies it to the active
+  lambda, and a job takes the active lambda at ``job_start`` with the rest of its snapshot.
+- Two jobs overlap in the candidate loop, because the next job's front end and window reads
+  start while the current block's last candidates are still being scored. Lambda therefore
+  travels with the block. It is kept in the block's result context, and select takes the
+  lambda of the block whose costs it receives.
+- The rate term of a candidate depends only on its index and the block's lambda. Select forms
+  it a cycle ahead of the cost, so its cycle holds one 16-bit add and the 21-bit compare of
+  (J, k). The running minimum keeps J for the compare and the cost and rate term of the
+  candidate that holds it.
+- (0,0) has no rate, so the direct cost and its timing do not change. The best word carries
+  cost(kb) as before and rate(kb) in bits [27:20].
+- With lambda = 0 every result word is that of release 1.1, bit for bit.
+
+Release 1.2 is built as a functional ECO on the final layout of release 1.1 (the project's
+*ECO* notes in the integration document give the method). About 60 flops are added (the two
+lambdas, a lambda in each result context and in select, the wider minimum, and the rate field
+of the best word and of each context) with a few hundred gates.
 
 Main sizes and margins
 ======================
@@ -441,8 +468,9 @@ after the 5% late derate                               about 775
 
 A read path starts at the SRAM's clock-to-output of 218 ps, taken as 240 ps because the kit
 gives only a typical view (10% added). That leaves about 615 ps for logic after the derate. The
-8-tap filters and the vector products take two stages each, and the 20-bit (cost, index)
-compare takes one. One radix-4 divider step, with its three compares in parallel, fits a cycle.
+8-tap filters and the vector products take two stages each. Select's cycle holds the 16-bit
+add of the rate term and the 21-bit (J, index) compare, because the rate term is formed a cycle
+ahead from the candidate index. One radix-4 divider step, with its three compares in parallel, fits a cycle.
 
 Ports
 -----
