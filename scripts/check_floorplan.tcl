@@ -49,7 +49,12 @@ if {abs($utilization - 54.0) > 1.0} {
   fail [format "starting utilization %.1f%%, target 54%%" $utilization]
 }
 
-set block [load $results/3_place.odb]
+# The rest reads the placed design, or the final one of an ECO when FLOORPLAN_DB names it.
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  set block [load $::env(FLOORPLAN_DB)]
+} else {
+  set block [load $results/3_place.odb]
+}
 set tech [[$block getDataBase] getTech]
 set die [$block getDieArea]
 set core [$block getCoreArea]

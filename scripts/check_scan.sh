@@ -24,6 +24,30 @@ if [ ! -s $work/netlist.v ] || [ ! -s $work/chains.txt ]; then
   exit 1
 fi
 
+# STATED LENGTHS
+# With SCAN_STATED, the traced chains must have the lengths and parities that the named
+# document states in its chain table (rows of chain, flops, and unchanged or inverted).
+stated_ok=1
+if [ -n "${SCAN_STATED:-}" ]; then
+  if [ ! -f "$SCAN_STATED" ]; then
+    echo "check_scan: no document at $SCAN_STATED"
+    stated_ok=0
+  else
+    sed -nE 's/^([0-7]) +([0-9],?[0-9]{3}) +(unchanged|inverted) *$/\1 \2 \3/p' "$SCAN_STATED" | \
+      awk '{ gsub(",", "", $2); print $1, $2, ($3 == "inverted") }' | sort -n > $work/stated.txt
+    if [ "$(cut -d' ' -f1 $work/stated.txt | tr '\n' ' ')" != "0 1 2 3 4 5 6 7 " ]; then
+      echo "check_scan: $SCAN_STATED does not state each of the eight chains once"
+      stated_ok=0
+    elif ! diff $work/stated.txt $work/chains.txt > $work/stated.diff; then
+      echo "check_scan: traced chains differ from $SCAN_STATED (stated <, traced >)"
+      cat $work/stated.diff
+      stated_ok=0
+    else
+      echo "check_scan: every chain has the length and parity that $SCAN_STATED states"
+    fi
+  fi
+fi
+
 # CELL MODELS
 # Yosys builds the cells from their Liberty functions. It skips the clock gates, whose
 # function is a state table, so those get a latch model here.
@@ -63,7 +87,7 @@ iverilog -g2012 -o $work/scan.vvp -s scan_tb tb/scan_tb.sv $work/netlist.v $work
 timeout 7200 vvp -n $work/scan.vvp $plusargs > $work/sim.log 2>&1
 grep -E '^(CHECK|chain|scan shift|ERROR)' $work/sim.log || tail -5 $work/sim.log
 
-if [ $traced -eq 0 ] && grep -qx 'scan shift: PASS' $work/sim.log; then
+if [ $traced -eq 0 ] && [ $stated_ok -eq 1 ] && grep -qx 'scan shift: PASS' $work/sim.log; then
   echo "check_scan: PASS"
 else
   echo "check_scan: FAIL"
