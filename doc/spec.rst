@@ -304,7 +304,8 @@ the SATD cost and R the delta's length ``|dx| + |dy|`` in quarter pels (0 to 4).
 in *dmr interface*, sections Configuration and Per-block arithmetic.
 
 - RATE writes a 6-bit shadow lambda in the command decoder, SWAP copies it to the active
-  lambda, and a job takes the active lambda at ``job_start`` with the rest of its snapshot.
+  lambda, and a job takes the active lambda at its start, in the same edge as the codec and
+  dist1 of its snapshot.
 - Two jobs overlap in the candidate loop, because the next job's front end and window reads
   start while the current block's last candidates are still being scored. Lambda therefore
   travels with the block. It is kept in the block's result context, and select takes the
@@ -317,10 +318,12 @@ in *dmr interface*, sections Configuration and Per-block arithmetic.
   cost(kb) as before and rate(kb) in bits [27:20].
 - With lambda = 0 every result word is that of release 1.1, bit for bit.
 
-Release 1.2 is built as a functional ECO on the final layout of release 1.1 (the project's
-*ECO* notes in the integration document give the method). About 60 flops are added (the two
-lambdas, a lambda in each result context and in select, the wider minimum, and the rate field
-of the best word and of each context) with a few hundred gates.
+Release 1.2 is built as a functional ECO on the final layout of release 1.1, and the
+integration notes give the method. Synthesised with release 1.1's settings, the patched RTL
+has 392 cells more than release 1.1's 126,519, and 78 of them are flops. The flops are the shadow, active and
+snapshot lambdas (3 x 6), a lambda in each result context (2 x 6), the rate term of the next
+candidate (8), the minimum's J (16) and rate term (8), and the rate field of each context
+(2 x 8).
 
 Main sizes and margins
 ======================
