@@ -12,6 +12,9 @@ QUEUE_WORDS = 6
 RESET_MINIMUM = 4
 DELTA_LIMIT = 16
 MAX_COST = 32640
+MAX_LAMBDA = 63
+MAX_RATE = 4 * MAX_LAMBDA
+MAX_SCORE = MAX_COST + MAX_RATE
 
 # OPCODES
 ENUMERATE = 0
@@ -20,7 +23,8 @@ DISTANCE = 2
 TABLE = 3
 SWAP = 4
 JOB = 5
-PACKET_LENGTH = {CODEC: 1, DISTANCE: 1, TABLE: 1, SWAP: 1, JOB: 3}
+RATE = 6
+PACKET_LENGTH = {CODEC: 1, DISTANCE: 1, TABLE: 1, SWAP: 1, JOB: 3, RATE: 1}
 
 # FILL TARGETS
 WINDOW_TARGETS = (0, 1, 2, 3)
@@ -96,9 +100,10 @@ class Config:
     codec: int = H264
     dist1: int = 0
     table: list = field(default_factory=lambda: [TableEntry()] * 16)
+    rate_lambda: int = 0
 
     def copy(self):
-        return Config(self.codec, self.dist1, list(self.table))
+        return Config(self.codec, self.dist1, list(self.table), self.rate_lambda)
 
 
 # TEMPORAL DIRECT SCALING
@@ -433,8 +438,25 @@ def satd(source, prediction):
     return (total + 1) >> 1
 
 
-def select(costs):
-    return min(range(25), key=lambda k: (costs[k], k))
+# RATE TERM
+
+def delta_length(index):
+    dx, dy = candidate_delta(index)
+    return abs(dx) + abs(dy)
+
+
+def rate_term(rate_lambda, index):
+    return rate_lambda * delta_length(index)
+
+
+def scores(costs, rate_lambda):
+    return [cost + rate_term(rate_lambda, k) for k, cost in enumerate(costs)]
+
+
+def select(costs, rate_lambda=0):
+    # (J, k) as a pair, so a tie in J goes to the lower index whatever the costs
+    score = scores(costs, rate_lambda)
+    return min(range(25), key=lambda k: (score[k], k))
 
 
 # BLOCK JOB
@@ -471,6 +493,7 @@ class BlockResult:
     v1: tuple
     late: object = None
     sequence: int = 0
+    rate_lambda: int = 0
 
     @property
     def direct_cost(self):
@@ -479,6 +502,10 @@ class BlockResult:
     @property
     def best_cost(self):
         return self.costs[self.best_index]
+
+    @property
+    def best_rate(self):
+        return rate_term(self.rate_lambda, self.best_index)
 
 
 def colloc_half(mv_x, mv_y, ref_index):
@@ -528,10 +555,10 @@ def evaluate_block(job, config, storage):
     storage.check(job.ref0_buffer, predictor0.touched)
     storage.check(2 + job.ref1_buffer, predictor1.touched)
 
-    best = select(costs)
+    best = select(costs, config.rate_lambda)
     return BlockResult(job, config.codec, mv_col, ref_index, direct, mv0, mv1,
                        delta1, delta2, saturated, window0, window1, costs, best,
-                       vectors[best][0], vectors[best][1])
+                       vectors[best][0], vectors[best][1], rate_lambda=config.rate_lambda)
 
 
 # RESULT WORDS
@@ -553,7 +580,8 @@ def direct_word(result):
 
 
 def best_word(result):
-    return result_header(WORD_BEST, result) | (result.best_index << 15) | result.best_cost
+    word = result_header(WORD_BEST, result) | (result.best_rate << 20)
+    return word | (result.best_index << 15) | result.best_cost
 
 
 def vector_word(result):
@@ -600,6 +628,10 @@ def table_word(instance, index, tb, td, noscale=False):
 
 def swap_word(instance):
     return header(SWAP, instance)
+
+
+def rate_word(instance, rate_lambda):
+    return header(RATE, instance, (rate_lambda & MAX_LAMBDA) << 19)
 
 
 def origin_word(origin):
@@ -839,6 +871,8 @@ class Instance:
                                                    (head >> 16) & 1)
             self.timing.tables.append(cycle)
             self.timing.swap_after_table = False
+        elif opcode == RATE:
+            self.shadow.rate_lambda = (head >> 19) & MAX_LAMBDA
         elif opcode == SWAP:
             self.active = self.shadow.copy()
             if self.timing.tables:

@@ -7,9 +7,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dmr_model import (  # noqa: E402
-    AVS2, CADENCE, H264, ModelError, RESET_MARKER, Instance, Job, bipred, codec_word,
-    colloc_entry, colloc_half, distance_word, enumerate_word, expected_words, header,
-    job_words, predict, swap_word, table_word, window_word,
+    AVS2, CADENCE, H264, MAX_COST, MAX_LAMBDA, MAX_RATE, MAX_SCORE, ModelError, RESET_MARKER,
+    Instance, Job, bipred, candidate_delta, codec_word, colloc_entry, colloc_half, delta_copy,
+    delta_length, distance_word, enumerate_word, evaluation_order, expected_words, header,
+    evaluate_block, job_words, list1_deltas, predict, rate_term, rate_word, scale_vectors,
+    swap_word, table_word, unpack_colloc, window_word,
 )
 
 KIND_FILL = 0x01
@@ -78,6 +80,7 @@ class Stimulus:
         self.drains = 0
         self.late_override = {}
         self.others = [i for i in range(8) if i != identity]
+        self.rate_lines = False
 
     # Record issue
 
@@ -256,6 +259,17 @@ class Stimulus:
             f"max {max((r.direct_cost for r in self.results), default=0)}",
             f"best indices used: {len({r.best_index for r in self.results})} of 25",
         ]
+        if self.rate_lines:
+            lambdas = sorted({r.rate_lambda for r in self.results})
+            ties = sum(1 for r in self.results if tied(r.costs, r.rate_lambda) > 1)
+            lines += [
+                f"lambdas: {', '.join(str(value) for value in lambdas)}",
+                f"best rate terms: min {min((r.best_rate for r in self.results), default=0)}, "
+                f"max {max((r.best_rate for r in self.results), default=0)}",
+                f"largest best J: {max((r.best_cost + r.best_rate for r in self.results), default=0)}, "
+                f"largest J scored: {max((max(scores_of(r)) for r in self.results), default=0)}",
+                f"blocks whose best J is tied: {ties}",
+            ]
         return "\n".join(lines) + "\n"
 
 
@@ -1307,6 +1321,769 @@ word one cycle earlier.
     return s
 
 
+# RATE TERM SCENES
+
+def ramp(x, y):
+    # One plane of slope 8 per pixel in x and y over each 16 x 16 tile starting 4 pixels left
+    # of and above a block at even coordinates, which holds every sample that a candidate of
+    # such a block reads. Against the ramp plus an offset t, candidate (dx, dy) then costs
+    # exactly 32 |t - dx - dy| in both codecs.
+    return 7 + 8 * ((x - 12) & 15) + 8 * ((y - 12) & 15)
+
+
+def ramp_source(block_x, block_y, offset):
+    return [ramp(8 * block_x + i, 8 * block_y + j) + offset for j in range(8) for i in range(8)]
+
+
+def ramp_costs(offset):
+    return [32 * abs(offset - sum(candidate_delta(k))) for k in range(25)]
+
+
+def choice(costs, lambdas):
+    # lambdas[k] scores candidate k, so a per-candidate list models a lambda taken from
+    # the wrong block for part of the loop
+    score = [costs[k] + rate_term(lambdas[k], k) for k in range(25)]
+    best = min(range(25), key=lambda k: (score[k], k))
+    return best, rate_term(lambdas[best], best)
+
+
+def uniform(rate_lambda):
+    return [rate_lambda] * 25
+
+
+def mixed(rate_lambda, other, candidates):
+    lambdas = uniform(rate_lambda)
+    for k in candidates:
+        lambdas[k] = other
+    return lambdas
+
+
+def tied(costs, rate_lambda):
+    score = [cost + rate_term(rate_lambda, k) for k, cost in enumerate(costs)]
+    return score.count(min(score))
+
+
+def scores_of(result):
+    return [cost + rate_term(result.rate_lambda, k) for k, cost in enumerate(result.costs)]
+
+
+def outcome(result):
+    return result.best_index, result.best_rate
+
+
+def require_distinct(name, result, lambdas):
+    for other in lambdas:
+        if other != result.rate_lambda and choice(result.costs, uniform(other)) == outcome(result):
+            raise ModelError(f"{name}: job {result.sequence} gives the same best word with "
+                             f"lambda {other} as with its own {result.rate_lambda}")
+
+
+def require_ramp(name, result, offset):
+    if result.costs != ramp_costs(offset) or result.window0 or result.window1:
+        raise ModelError(f"{name}: job {result.sequence} is not a clean ramp block")
+
+
+RAMP_BLOCKS = ((2, 2), (4, 2), (2, 4), (4, 4), (6, 6), (6, 2), (2, 6))
+TAIL = evaluation_order()[-3:]
+HEAD = evaluation_order()[:3]
+
+
+def rate_scene(s, codec=H264, seeds=(131, 132)):
+    # Buffers 0 hold the ramp for both lists and buffers 1 a texture. Ramp blocks read
+    # collocated buffer 0 (zero vectors, no-scaling entry 0), texture blocks buffer 1
+    # (scaled entry 1, list-1 ratio 2).
+    start(s)
+    s.fill_window(0, ramp, (0, 0))
+    s.fill_window(2, ramp, (0, 0))
+    s.fill_window(1, picture(seeds[0]), (0, 0))
+    s.fill_window(3, picture(seeds[1]), (0, 0))
+    for bx in (2, 4, 6):
+        s.fill_colloc(0, bx, (0, 0, 0), (0, 0, 0))
+    for bx in range(2, 6):
+        s.fill_colloc(1, bx, (s.rng.randint(-12, 12), s.rng.randint(-12, 12), 1),
+                      (s.rng.randint(-12, 12), s.rng.randint(-12, 12), 1))
+    s.configure(codec, 2, {0: (1, 1, 1), 1: (1, 3, 0)})
+
+
+def ramp_job(block, slot):
+    return Job(block_x=block[0], block_y=block[1], slot=slot)
+
+
+def texture_job(block, slot):
+    return Job(block_x=block[0], block_y=block[1], colloc_buffer=1, ref0_buffer=1,
+               ref1_buffer=1, slot=slot)
+
+
+def candidate_source(s, job, index):
+    # The bi-prediction of one candidate under the active configuration, so that its cost is 0
+    config = s.model.active
+    storage = s.model.storage
+    mv_col, ref_index = unpack_colloc(storage.colloc[job.colloc_buffer][job.block_x], job.block_y & 1)
+    entry = config.table[ref_index]
+    direct, mv0, mv1 = scale_vectors(config.codec, mv_col, entry, config.dist1)
+    delta1, delta2, _ = list1_deltas(direct, entry.tb, config.dist1, entry.quotient)
+    dx, dy = candidate_delta(index)
+    v0 = (mv0[0] + dx, mv0[1] + dy)
+    v1 = (mv1[0] + delta_copy(dx, delta1, delta2), mv1[1] + delta_copy(dy, delta1, delta2))
+    pred0 = predict(config.codec, storage.windows[job.ref0_buffer], job.block_x, job.block_y, v0)
+    pred1 = predict(config.codec, storage.windows[2 + job.ref1_buffer], job.block_x, job.block_y, v1)
+    return bipred(pred0, pred1)
+
+
+def require_fixed(name, result, index):
+    # A texture block whose chosen candidate is index for every lambda, so its rate field
+    # is lambda x (|dx| + |dy|) over the whole range
+    others = min(cost for k, cost in enumerate(result.costs) if k != index)
+    if result.costs[index] != 0 or others <= MAX_RATE or result.window0 or result.window1:
+        raise ModelError(f"{name}: job {result.sequence} does not fix candidate {index}")
+
+
+def run_schedule(s, events):
+    # events are (cycle, action), each action issuing its records from a gap
+    for cycle, action in sorted(events, key=lambda event: event[0]):
+        action(s.gap_to(cycle))
+
+
+# RATE AGAINST SWAP
+
+def case_rate_swap():
+    s = Stimulus("rate_swap", 3, 1301, """
+RATE and SWAP at every offset of a block's life. After each of six ramp-block jobs, 470
+consecutive cycles carry RATE, RATE and SWAP packets, rotated so that each kind lands at
+every offset from 1 to 470 cycles after the job's last word: between the last word and the
+start, in the candidate loop, around the best word and after it. Every RATE in the loop
+carries a lambda other than the running job's, so a job that took a lambda from any packet
+behind it reports another best word. Each next job must take the lambda of the last RATE
+ahead of the last SWAP before it, while a RATE after that SWAP leaves a different shadow
+lambda. In every other trial the RATE and SWAP for the next job arrive in the two cycles
+right before its header. The ramp blocks choose candidate (+2, +2) or (-2, -2) with a rate
+term of 4 lambda for lambda below 32, and (0, 0) or the tie at 32 above it, so every wrong
+lambda is visible.
+""")
+    s.rate_lines = True
+    rng = s.rng
+    rate_scene(s)
+    offsets = {0: 4, 1: -4}
+    jobs = [ramp_job((2, 2), 0), ramp_job((4, 4), 1)]
+    s.fill_slot(0, ramp_source(2, 2, offsets[0]))
+    s.fill_slot(1, ramp_source(4, 4, offsets[1]))
+    s.command(rate_word(s.identity, 9))
+    s.command(swap_word(s.identity))
+    s.drain()
+
+    kinds = ["rate", "rate", "swap"]
+    trials = 6
+    c = s.cycle + 100
+    results = []
+    for trial in range(trials + 1):
+        slot = trial & 1
+        result = s.job_at(c, jobs[slot])
+        results.append((result, slot))
+        if trial == trials:
+            break
+        current = result.rate_lambda
+        stretch = [kinds[(offset + trial) % 3] for offset in range(1, 471)]
+        last_swap = max(i for i, kind in enumerate(stretch) if kind == "swap")
+        decisive = max(i for i, kind in enumerate(stretch[:last_swap]) if kind == "rate")
+        following = rng.choice([v for v in range(32) if v != current])
+        for i, kind in enumerate(stretch):
+            if kind == "swap":
+                s.command(swap_word(s.identity))
+                continue
+            if i == decisive:
+                value = following
+            else:
+                value = rng.choice([v for v in range(MAX_LAMBDA + 1) if v not in (current, following)])
+            s.command(rate_word(s.identity, value))
+        if trial & 1:
+            # The lambda for the next job arrives right before its header instead
+            following = rng.choice([v for v in range(32) if v not in (current, following)])
+            s.command(rate_word(s.identity, following))
+            s.command(swap_word(s.identity))
+            c = s.cycle + 3
+        else:
+            c = s.cycle + 30 + 2
+
+    for result, slot in results:
+        require_ramp(s.name, result, offsets[slot])
+        require_distinct(s.name, result, range(MAX_LAMBDA + 1))
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# OVERLAPPING BLOCKS
+
+def case_rate_overlap():
+    s = Stimulus("rate_overlap", 5, 1302, """
+Overlapping blocks with different lambdas. Fourteen ramp-block jobs arrive exactly 400
+cycles apart, and a RATE and SWAP between each two jobs give every job a lambda other than
+its neighbours', so block n's last candidates are scored while block n+1 has started
+with its own lambda. The pair arrives 3 to 370 cycles after the earlier job's last word
+(390 for the last pair, right before the next header), and the next block's source is
+written in the same gap. The blocks choose (+2, 0), (+2, +1) and (+2, +2), which are
+scored last, or (0, -2) and (0, -1), which are scored first after (0, 0). Each lambda is chosen so that scoring the last three candidates of a
+block with the next block's lambda, or the first three with the previous block's lambda,
+changes its best word. Last, result_ready is held low for 1,000 cycles from before the
+first block's best word, so that both result contexts hold a finished block with its own
+rate term until the words leave.
+""")
+    s.rate_lines = True
+    rng = s.rng
+    rate_scene(s)
+    offsets = [4, 3, 2, -2, -1, 4, -4, 3, -2, 4, 2, -1, 3, 4]
+    pair_offsets = [3, 40, 120, 250, 330, 370]
+
+    # Lambdas: each neighbour must show in the tail of a block that ends in the last column
+    # and in the head of a block that chooses from the first column
+    lambdas = [rng.randrange(32)]
+    for n in range(1, len(offsets)):
+        for _ in range(1000):
+            value = rng.randrange(MAX_LAMBDA + 1)
+            previous = lambdas[-1]
+            costs_previous = ramp_costs(offsets[n - 1])
+            costs_next = ramp_costs(offsets[n])
+            tail = (choice(costs_previous, uniform(previous))
+                    != choice(costs_previous, mixed(previous, value, TAIL)))
+            head = (choice(costs_next, uniform(value))
+                    != choice(costs_next, mixed(value, previous, HEAD)))
+            apart = (choice(costs_previous, uniform(previous)) != choice(costs_previous, uniform(value))
+                     and choice(costs_next, uniform(previous)) != choice(costs_next, uniform(value)))
+            if apart and (tail or offsets[n - 1] not in (2, 3, 4)) and (head or offsets[n] not in (-2, -1)):
+                lambdas.append(value)
+                break
+        else:
+            raise ModelError("rate_overlap: no lambda separates the neighbours")
+
+    blocks = [RAMP_BLOCKS[n % len(RAMP_BLOCKS)] for n in range(len(offsets))]
+    for slot in (0, 1):
+        s.fill_slot(slot, ramp_source(*blocks[slot], offsets[slot]))
+    s.command(rate_word(s.identity, lambdas[0]))
+    s.command(swap_word(s.identity))
+    s.drain()
+
+    c = s.cycle + 100
+    results = []
+    for n in range(len(offsets)):
+        results.append(s.job_at(c, ramp_job(blocks[n], n & 1)))
+        if n + 1 == len(offsets):
+            break
+        events = []
+        pair = pair_offsets[n % len(pair_offsets)]
+        if n + 2 == len(offsets):
+            # Last pair right before the header, so the start may slip and late is left open
+            pair = 390
+
+        def send_pair(gap, value=lambdas[n + 1]):
+            s.command(rate_word(s.identity, value), gap)
+            s.command(swap_word(s.identity))
+
+        events.append((c + pair, send_pair))
+        if n >= 1:
+            # The slot of block n+1 is free once block n-1's best word has left
+            fill_at = c + 180 if pair < 180 else c + 150
+            source = ramp_source(*blocks[n + 1], offsets[n + 1])
+            events.append((fill_at, lambda gap, slot=(n + 1) & 1, source=source: s.fill_slot(slot, source, gap)))
+        run_schedule(s, events)
+        c += CADENCE
+
+    for n, result in enumerate(results):
+        require_ramp(s.name, result, offsets[n])
+        if result.rate_lambda != lambdas[n]:
+            raise ModelError(f"rate_overlap: job {n} has lambda {result.rate_lambda}")
+        require_distinct(s.name, result, lambdas[max(0, n - 1):n + 2])
+
+    # Both result contexts hold a finished block while result_ready is low
+    s.drain(gap=100)
+    stalled = [5, 18, 2]
+    s.fill_slot(0, ramp_source(2, 2, 4))
+    s.fill_slot(1, ramp_source(4, 4, 4))
+    c = s.cycle + 400
+    s.command(rate_word(s.identity, stalled[0]), gap=s.gap_to(c - 300))
+    s.command(swap_word(s.identity))
+    first = s.job_at(c, ramp_job((2, 2), 0), late=False)
+    s.ready(READY_LOW, 1000, gap=s.gap_to(c + 100))
+    s.command(rate_word(s.identity, stalled[1]), gap=s.gap_to(c + 200))
+    s.command(swap_word(s.identity))
+    second = s.job_at(c + CADENCE, ramp_job((4, 4), 1))
+    s.command(rate_word(s.identity, stalled[2]), gap=s.gap_to(c + 1300))
+    s.command(swap_word(s.identity))
+    third = s.job_at(c + 1600, ramp_job((2, 2), 0))
+    for result, rate_lambda in zip((first, second, third), stalled):
+        require_ramp(s.name, result, 4)
+        if result.rate_lambda != rate_lambda:
+            raise ModelError(f"rate_overlap: stalled job {result.sequence} has lambda {result.rate_lambda}")
+        require_distinct(s.name, result, stalled)
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# LARGEST COST AND SCORE
+
+def case_rate_maxcost():
+    s = Stimulus("rate_maxcost", 6, 1303, """
+The largest cost and score with lambda 63. Windows and source are the sign pattern of the
+maxcost case. With the no-scaling entry, a collocated vector of (-2, -2) or (14, 14)
+quarter pels puts candidate (+2, +2) on whole pixels in step with the pattern, so its cost is
+32,640 and its J 32,892, the largest that the arithmetic gives, while every other candidate
+scores less. A J held in 15 bits, or compared as signed, would wrap and make that candidate
+the best. A zero vector gives a direct cost of 32,640, which no lambda changes. Both codecs
+are run, and the codec change reuses the shadow lambda 63. Texture blocks whose source is
+the bi-prediction of one corner candidate then report the largest rate term, 252, and the
+other corners and edges report 189 and 126.
+""")
+    s.rate_lines = True
+    rng = s.rng
+    start(s)
+    pattern = bent_pattern()
+
+    def source_pixel(x, y):
+        return 255 if pattern[y & 3][x & 3] > 0 else 0
+
+    def opposite(x, y):
+        return 255 - source_pixel(x, y)
+
+    s.configure(H264, 2, {0: (1, 1, 1), 1: (1, 3, 0)}, swap=False)
+    s.command(rate_word(s.identity, MAX_LAMBDA))
+    s.command(swap_word(s.identity))
+    s.fill_window(0, opposite, (0, 0))
+    s.fill_window(2, opposite, (0, 0))
+    s.fill_window(1, picture(133), (0, 0))
+    s.fill_window(3, picture(134), (0, 0))
+    source = [source_pixel(i, j) for j in range(8) for i in range(8)]
+    s.fill_slot(0, source)
+    s.fill_colloc(0, 2, (-2, -2, 0), (14, 14, 0))
+    s.fill_colloc(0, 3, (0, 0, 0), (-2, -2, 0))
+    for bx in range(2, 6):
+        s.fill_colloc(1, bx, (rng.randint(-12, 12), rng.randint(-12, 12), 1),
+                      (rng.randint(-12, 12), rng.randint(-12, 12), 1))
+    s.drain()
+
+    c = s.cycle + 100
+    for codec in (H264, AVS2):
+        if codec == AVS2:
+            s.command(codec_word(s.identity, AVS2), gap=s.gap_to(c - 300))
+            s.command(swap_word(s.identity), gap=2)
+        for bx, by in ((2, 2), (2, 3), (3, 2), (3, 3)):
+            result = s.job_at(c, Job(block_x=bx, block_y=by, slot=0))
+            if (bx, by) == (3, 2):
+                if result.direct_cost != MAX_COST:
+                    raise ModelError(f"rate_maxcost: direct cost {result.direct_cost}")
+            else:
+                scores = scores_of(result)
+                wrapped = [score & 0x7FFF for score in scores]
+                signed = [score - 0x10000 if score & 0x8000 else score for score in scores]
+                if scores[24] != MAX_SCORE or result.best_index == 24:
+                    raise ModelError(f"rate_maxcost: block ({bx}, {by}) scores {scores[24]}")
+                for bad in (wrapped, signed):
+                    if min(range(25), key=lambda k: (bad[k], k)) != 24:
+                        raise ModelError(f"rate_maxcost: block ({bx}, {by}) misses a wrap")
+            c += CADENCE
+
+    # Rate terms of 252, 189 and 126 from texture blocks
+    s.command(codec_word(s.identity, H264), gap=s.gap_to(c - 300))
+    s.command(swap_word(s.identity), gap=2)
+    corners = [(0, (3, 3)), (4, (2, 4)), (20, (4, 2)), (24, (5, 5)), (19, (3, 4)), (3, (4, 3)), (14, (2, 2))]
+    for n, (index, block) in enumerate(corners):
+        job = texture_job(block, (n + 1) & 1)
+        s.fill_slot((n + 1) & 1, candidate_source(s, job, index), gap=s.gap_to(c - 250))
+        result = s.job_at(c, job)
+        require_fixed(s.name, result, index)
+        if result.best_rate != MAX_LAMBDA * delta_length(index):
+            raise ModelError(f"rate_maxcost: rate term {result.best_rate} for candidate {index}")
+        c += CADENCE
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# TIES IN J
+
+def case_rate_ties():
+    s = Stimulus("rate_ties", 0, 1304, """
+Ties in J. On the ramp blocks, candidate (dx, dy) costs 32 |t - dx - dy|, so each pair of
+source offset t and lambda below gives a known set of candidates with equal J. Equal J with
+equal costs at different indices: (0, -1) against (-1, 0), (+1, 0) against (0, +1), and
+three-way and two-way ties in the first and last columns, where the lower index is scored
+after the higher one. Equal J with different costs at lambda 32: nine candidates tie with
+costs from 0 to 128, and the lowest index wins whether it has the highest cost, (0, 0), or
+the lowest, (-2, -2). With lambda 0 the five candidates on the anti-diagonal tie at cost 0,
+as in release 1.1. The first half runs in H.264, the second in AVS2.
+""")
+    s.rate_lines = True
+    rate_scene(s)
+    plan = [
+        (-4, 32, 0), (4, 32, 12), (1, 32, 12), (-1, 32, 7), (1, 17, 13), (2, 9, 14),
+        (3, 25, 19), (-3, 11, 1), (-2, 30, 2), (-1, 1, 7), (0, 0, 4), (0, 63, 12),
+        (-4, 32, 0), (4, 32, 12), (1, 32, 12), (-1, 32, 7), (1, 28, 13), (2, 4, 14),
+    ]
+    blocks = [RAMP_BLOCKS[n % len(RAMP_BLOCKS)] for n in range(len(plan))]
+    for slot in (0, 1):
+        s.fill_slot(slot, ramp_source(*blocks[slot], plan[slot][0]))
+    s.drain()
+
+    c = s.cycle + 400
+    half = len(plan) // 2
+    for n, (offset, rate_lambda, winner) in enumerate(plan):
+        if n == half:
+            s.command(codec_word(s.identity, AVS2), gap=s.gap_to(c - 330))
+        s.command(rate_word(s.identity, rate_lambda), gap=s.gap_to(c - 300))
+        s.command(swap_word(s.identity), gap=3)
+        if n >= 2:
+            s.fill_slot(n & 1, ramp_source(*blocks[n], offset), gap=s.gap_to(c - 250))
+        result = s.job_at(c, ramp_job(blocks[n], n & 1))
+        require_ramp(s.name, result, offset)
+        if result.best_index != winner or (rate_lambda != MAX_LAMBDA and tied(result.costs, rate_lambda) < 2):
+            raise ModelError(f"rate_ties: job {n} chose {result.best_index} without the planned tie")
+        c += CADENCE
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# RATE FRAMING
+
+def case_rate_framing():
+    s = Stimulus("rate_framing", 4, 1305, """
+RATE framing. A RATE with three payload words, one of them with every lambda bit set; a
+RATE header with every other field bit set; a job cut after its first payload word by an
+own RATE, and a job header cut by an own RATE, each followed by the job's stray words; an
+own job cut by another ID's RATE; another ID's RATE and SWAP; opcode 7 with a lambda-like
+field and payload, followed by a SWAP; a RATE without a SWAP; two RATEs before one SWAP,
+and a RATE behind that SWAP. Each valid job runs once with the lambda that the packets
+ahead of it activate, the cut jobs produce nothing, and every discarded word returns its
+credit. Last, a TABLE packet, a RATE and a job arrive in three consecutive cycles twice,
+and the job must be on time because a RATE does not wait for a ratio division. The ramp
+blocks report 4 lambda as their rate term for lambda below 32.
+""")
+    s.rate_lines = True
+    rate_scene(s)
+    me = s.identity
+    other = 1
+    s.fill_slot(0, ramp_source(2, 2, 4))
+    s.fill_slot(1, ramp_source(4, 4, -4))
+    s.drain()
+
+    expected = []
+    c = s.cycle + 50
+
+    def job(n, gap=20, late="auto"):
+        nonlocal c
+        c = max(c + CADENCE, s.cycle + gap + 3)
+        result = s.job_at(c, ramp_job(((2, 2), (4, 4))[n & 1], n & 1), late=late)
+        expected.append(result)
+        return result
+
+    # Payload words after a RATE
+    s.command(rate_word(me, 5), gap=10)
+    for word in (0x7FFFFFFF, 0x01F80000, 0x00000000):
+        s.command(word)
+    s.command(swap_word(me))
+    job(0)
+
+    # Every field bit set besides lambda
+    s.command(header(6, me, (0x1FFFFFF & ~(MAX_LAMBDA << 19)) | (9 << 19)), gap=30)
+    s.command(swap_word(me))
+    job(1)
+
+    # A job cut by an own RATE after its first payload word, then the stray word
+    cut = job_words(me, Job(block_x=6, block_y=6, slot=0))
+    s.command(cut[0], gap=30)
+    s.command(cut[1])
+    s.command(rate_word(me, 13))
+    s.command(swap_word(me))
+    s.command(cut[2])
+    job(2)
+
+    # A job header cut by an own RATE, then both stray words
+    cut = job_words(me, Job(block_x=2, block_y=6, slot=1))
+    s.command(cut[0], gap=30)
+    s.command(rate_word(me, 17))
+    s.command(cut[1])
+    s.command(cut[2])
+    s.command(swap_word(me))
+    job(3)
+
+    # Another ID's RATE cuts an own job, and another ID's RATE and SWAP change nothing here
+    cut = job_words(me, Job(block_x=6, block_y=2, slot=0))
+    s.command(cut[0], gap=30)
+    s.command(rate_word(other, 40))
+    s.command(cut[1])
+    s.command(cut[2])
+    s.command(swap_word(other))
+    s.command(rate_word(other, 22), gap=5)
+    s.command(swap_word(me))
+    job(4)
+
+    # Opcode 7 with a lambda-like field and payload, then a SWAP
+    s.command(header(7, me, 21 << 19), gap=30)
+    s.command(0x00A80000)
+    s.command(0x7FFFFFFF)
+    s.command(swap_word(me))
+    job(5)
+
+    # RATE without a SWAP, then the SWAP
+    s.command(rate_word(me, 25), gap=30)
+    job(6)
+    s.command(swap_word(me), gap=30)
+    job(7)
+
+    # Two RATEs before a SWAP, and one behind it
+    s.command(rate_word(me, 3), gap=30)
+    s.command(rate_word(me, 29))
+    s.command(swap_word(me))
+    s.command(rate_word(me, 30))
+    job(8)
+    s.command(swap_word(me), gap=30)
+    job(9)
+
+    # RATE of lambda 0 right before a job header
+    s.command(rate_word(me, 0), gap=s.gap_to(c + CADENCE - 4))
+    s.command(swap_word(me))
+    job(10, gap=0)
+
+    # A RATE right behind a TABLE packet does not wait for its ratio division, so the job
+    # right behind the RATE starts on time. Entries 9 and 10 are read by no job.
+    s.drain(gap=100)
+    c = s.cycle
+    for n, value in enumerate((14, 27)):
+        s.command(table_word(me, 9 + n, 1 + n, 3), gap=s.gap_to(c + CADENCE - 4))
+        s.command(rate_word(me, value))
+        job(11 + 2 * n, gap=0, late=False)
+        s.command(swap_word(me), gap=30)
+        job(12 + 2 * n)
+
+    plan = [5, 9, 13, 17, 17, 17, 17, 25, 29, 30, 0, 0, 14, 14, 27]
+    got = [result.rate_lambda for result in expected]
+    if got != plan:
+        raise ModelError(f"rate_framing: lambdas {got}, planned {plan}")
+    for n, result in enumerate(expected):
+        require_ramp(s.name, result, (4, -4)[n & 1])
+        require_distinct(s.name, result, plan + [40, 21, 22, 3, 63])
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# RESET WITH A LAMBDA
+
+def case_rate_reset():
+    s = Stimulus("rate_reset", 2, 1306, """
+Reset with a non-zero lambda. Active lambda 21 and shadow lambda 11 are set, two jobs run
+with other IDs' words passing, and a RATE of 45 with its SWAP arrives just before a 4-cycle
+reset that cuts the second block. The instance is enumerated in the first cycle after the
+reset. Its next job, with no SWAP ahead of it, must run with an active lambda of 0, and the
+job after a lone SWAP with a shadow lambda of 0. The testbench's own words during each reset
+include RATE headers for every ID, which must not be taken. A RATE and SWAP then show the
+term working again, a second reset with result_ready low follows, and two minimum resets one
+cycle apart end with a job on lambda 0. The reset configuration (every table entry zero)
+copies the zero collocated vector, so the ramp blocks keep their costs.
+""")
+    s.rate_lines = True
+    rng = s.rng
+    rate_scene(s)
+    s.fill_slot(0, ramp_source(2, 2, 4))
+    s.fill_slot(1, ramp_source(4, 4, -4))
+    s.command(rate_word(s.identity, 21))
+    s.command(swap_word(s.identity))
+    s.command(rate_word(s.identity, 11))
+    s.drain()
+    jobs = [ramp_job((2, 2), 0), ramp_job((4, 4), 1)]
+    wrong = [21, 11, 45, 7, 33]
+    checked = []
+
+    # Reset in mid-traffic, with a RATE and SWAP just before it
+    c = s.cycle + 100
+    s.traffic_until(c - 2)
+    checked.append((s.job_at(c, jobs[0]), 21))
+    s.traffic_until(c + 400 - 2)
+    s.job_at(c + 400, jobs[1])
+    s.traffic_until(c + 560)
+    s.command(rate_word(s.identity, 45))
+    s.command(swap_word(s.identity))
+    s.other_fill()
+    s.reset(4)
+    s.enumerate()
+    s.other_fill()
+
+    # Active lambda after reset, then the shadow one through a lone SWAP
+    c = s.cycle + 60
+    checked.append((s.job_at(c, jobs[0]), 0))
+    s.command(swap_word(s.identity), gap=30)
+    c += CADENCE
+    checked.append((s.job_at(c, jobs[1]), 0))
+
+    # The term again, then a reset with words waiting in the result queue
+    s.command(rate_word(s.identity, 7), gap=30)
+    s.command(swap_word(s.identity))
+    c += CADENCE
+    checked.append((s.job_at(c, jobs[0]), 7))
+    s.drain(gap=100)
+    c = s.cycle + 100
+    s.ready(READY_LOW, 1200, gap=s.gap_to(c - 10))
+    s.job_at(c, jobs[1])
+    s.command(rate_word(s.identity, 33), gap=20)
+    s.command(swap_word(s.identity))
+    s.job_at(c + 400, jobs[0])
+    s.traffic_until(c + 700)
+    s.reset(23)
+    s.enumerate()
+    s.refill_uncertain()
+    c = s.cycle + 250
+    checked.append((s.job_at(c, jobs[1]), 0))
+    s.traffic_until(c + 200)
+
+    # Minimum resets one cycle apart
+    s.command(rate_word(s.identity, 7), gap=5)
+    s.command(swap_word(s.identity))
+    s.reset(4)
+    s.reset(4, gap=1)
+    s.enumerate()
+    s.command(swap_word(s.identity), gap=rng.randrange(4))
+    s.refill_uncertain()
+    c = s.cycle + 250
+    checked.append((s.job_at(c, jobs[0]), 0))
+
+    for result, rate_lambda in checked:
+        if result.rate_lambda != rate_lambda:
+            raise ModelError(f"rate_reset: job {result.sequence} has lambda {result.rate_lambda}")
+        require_ramp(s.name, result, (4, -4)[result.job.slot])
+        require_distinct(s.name, result, wrong + [0])
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# LAMBDA RANGE
+
+def case_rate_lambdas():
+    s = Stimulus("rate_lambdas", 1, 1307, """
+Lambda over its range. Texture blocks whose source is the bi-prediction of one candidate,
+with every other candidate more than 252 above it, choose that candidate for any lambda, so
+the rate term is lambda times its length 1 to 4. Lambda takes 0, every single bit, 63 and
+mixed values, with the scaled entry (list-1 ratio 2) in both codecs. Ramp blocks then check
+the change of choice between lambda 31, 32 and 33, and a RATE of 63 is followed by one of
+0 before their SWAP.
+""")
+    s.rate_lines = True
+    rng = s.rng
+    rate_scene(s)
+    s.drain()
+
+    indices = [13, 18, 19, 24, 0, 6, 21, 3, 11, 22, 9, 15]
+    lambdas = [1, 2, 4, 8, 16, 32, 63, 0, 42, 21, 55, 38]
+    blocks = [(3, 3), (4, 3), (3, 4), (4, 4), (2, 3), (5, 4)]
+    c = s.cycle + 400
+    for n, (index, rate_lambda) in enumerate(zip(indices, lambdas)):
+        if n == len(indices) // 2:
+            s.command(codec_word(s.identity, AVS2), gap=s.gap_to(c - 340))
+        s.command(rate_word(s.identity, rate_lambda), gap=s.gap_to(c - 300))
+        s.command(swap_word(s.identity), gap=2)
+        job = texture_job(blocks[n % len(blocks)], n & 1)
+        s.fill_slot(n & 1, candidate_source(s, job, index), gap=s.gap_to(c - 250))
+        result = s.job_at(c, job)
+        require_fixed(s.name, result, index)
+        if result.best_rate != rate_lambda * delta_length(index):
+            raise ModelError(f"rate_lambdas: job {n} rate term {result.best_rate}")
+        c += CADENCE
+
+    # Threshold on the ramp
+    s.command(codec_word(s.identity, H264), gap=s.gap_to(c - 340))
+    for n, (rate_lambda, winner) in enumerate(((31, 24), (32, 12), (33, 12), (0, 24))):
+        if rate_lambda == 0:
+            s.command(rate_word(s.identity, MAX_LAMBDA), gap=s.gap_to(c - 302))
+        s.command(rate_word(s.identity, rate_lambda), gap=s.gap_to(c - 300))
+        s.command(swap_word(s.identity), gap=2)
+        block = RAMP_BLOCKS[n]
+        s.fill_slot(n & 1, ramp_source(*block, 4), gap=s.gap_to(c - 250))
+        result = s.job_at(c, ramp_job(block, n & 1))
+        require_ramp(s.name, result, 4)
+        if result.best_index != winner:
+            raise ModelError(f"rate_lambdas: ramp job with lambda {rate_lambda} chose {result.best_index}")
+        c += CADENCE
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# SHADOW WRITES WITHOUT A SWAP
+
+def case_rate_shadow():
+    s = Stimulus("rate_shadow", 7, 1308, """
+Shadow writes without a SWAP. All 16 table entries are made active with tb values that set
+every magnitude bit of the ratio division (1 to 127, both signs) and a list-1 distance of
+60, so the list-1 copies depend on each bit of q. Before each of 16 jobs, one for every
+entry, that entry's shadow copy is rewritten, and the shadow codec, distance and lambda
+change as well, with no SWAP. Each job must still run on the active copy, which gives
+other vectors, list-1 copies or best word than the shadow copy would. A SWAP then makes
+the shadow copy active, and four jobs read the rewritten entries.
+""")
+    s.rate_lines = True
+    rng = s.rng
+    start(s)
+    s.fill_window(1, picture(141), (0, 0))
+    s.fill_window(3, picture(142), (0, 0))
+    for slot in (0, 1):
+        s.fill_slot(slot, random_source(rng))
+
+    magnitudes = [1, 2, 3, 5, 9, 17, 33, 65, 127, 7, 19, 48, 100, 12, 24, 6]
+    signs = [1, -1] * 8
+    active = {r: (signs[r] * magnitudes[r], min(127, 2 * magnitudes[r] + 1), 0) for r in range(16)}
+    shadow = {r: (signs[r] * rng.randint(1, 4), rng.randint(5, 9), 0) for r in range(16)}
+    s.configure(H264, 60, active, swap=False)
+    s.command(rate_word(s.identity, 20))
+    s.command(swap_word(s.identity))
+
+    # Entry 8 b + 2 (bx - 2) + half of collocated buffer b
+    placements = []
+    for buffer in (0, 1):
+        for bx in range(2, 6):
+            halves = []
+            for half in (0, 1):
+                placements.append((buffer, bx, half))
+                halves.append((rng.choice([-11, -7, 9, 13]), rng.choice([-10, -6, 8, 12]),
+                               8 * buffer + 2 * (bx - 2) + half))
+            s.fill_colloc(buffer, bx, halves[0], halves[1])
+    s.drain()
+
+    def job_for(entry, slot):
+        buffer, bx, half = placements[entry]
+        return Job(block_x=bx, block_y=2 + half, colloc_buffer=buffer, ref0_buffer=1,
+                   ref1_buffer=1, slot=slot)
+
+    c = s.cycle + 400
+    for n, entry in enumerate(rng.sample(range(16), 16)):
+        tb, td, noscale = shadow[entry]
+        s.command(table_word(s.identity, entry, tb, td, noscale), gap=s.gap_to(c - 300))
+        if n % 4 == 1:
+            s.command(codec_word(s.identity, AVS2 if n % 8 == 1 else H264), gap=3)
+        if n % 4 == 2:
+            s.command(distance_word(s.identity, rng.choice([-3, 2, 5])), gap=3)
+        if n % 4 == 3:
+            s.command(rate_word(s.identity, rng.randrange(MAX_LAMBDA + 1)), gap=3)
+        job = job_for(entry, n & 1)
+        entry_only = s.model.active.copy()
+        entry_only.table[entry] = s.model.shadow.table[entry]
+        wrong = [evaluate_block(job, config, s.model.storage) for config in (entry_only, s.model.shadow)]
+        result = s.job_at(c, job)
+        if result.window0 or result.window1 or result.ref_index != entry:
+            raise ModelError(f"rate_shadow: job for entry {entry} is not clean")
+        for other in wrong:
+            if [value for _, value in expected_words(other)] == [value for _, value in expected_words(result)]:
+                raise ModelError(f"rate_shadow: a shadow copy for entry {entry} gives the same words")
+        c += CADENCE
+
+    s.command(codec_word(s.identity, H264), gap=s.gap_to(c - 300))
+    s.command(swap_word(s.identity), gap=3)
+    for n, entry in enumerate((0, 5, 10, 15)):
+        s.job_at(c, job_for(entry, n & 1))
+        c += CADENCE
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
 CASES = {
     "workload": case_workload,
     "codecs": case_codecs,
@@ -1320,6 +2097,14 @@ CASES = {
     "refill": case_refill,
     "maxcost": case_maxcost,
     "passthrough": case_passthrough,
+    "rate_swap": case_rate_swap,
+    "rate_overlap": case_rate_overlap,
+    "rate_maxcost": case_rate_maxcost,
+    "rate_ties": case_rate_ties,
+    "rate_framing": case_rate_framing,
+    "rate_reset": case_rate_reset,
+    "rate_lambdas": case_rate_lambdas,
+    "rate_shadow": case_rate_shadow,
 }
 
 

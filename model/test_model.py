@@ -111,6 +111,132 @@ def test_ties_go_to_lower_index():
     assert sorted(m.evaluation_order()) == list(range(25))
 
 
+# RATE TERM
+
+def test_rate_term_range():
+    assert [m.delta_length(k) for k in (12, 13, 7, 18, 14, 19, 24, 0)] == [0, 1, 1, 2, 2, 3, 4, 4]
+    assert m.rate_term(63, 24) == m.MAX_RATE == 252
+    costs = [m.MAX_COST] * 25
+    assert max(m.scores(costs, 63)) == m.MAX_SCORE == 32892
+    assert m.MAX_SCORE < 1 << 16
+
+
+def test_lambda_zero_keeps_the_choice():
+    costs = [500 - 7 * k for k in range(25)]
+    assert m.select(costs, 0) == m.select(costs) == 24
+
+
+def test_rate_moves_the_choice():
+    # (+2, +2) at cost 0 against (0, 0) at 128: J(24) = 4 lambda
+    costs = [128] * 25
+    costs[24] = 0
+    assert m.select(costs, 31) == 24
+    assert m.select(costs, 33) == 12
+
+
+def test_equal_score_with_different_costs_goes_to_the_lower_index():
+    # J(12) = 32 + 0 and J(13) = 0 + 32: the lower index wins although its cost is higher
+    costs = [1000] * 25
+    costs[12] = 32
+    costs[13] = 0
+    assert m.select(costs, 32) == 12
+    # J(7) = 0 + 32 ties J(12) = 32 + 0, and 7 is scored after 12
+    costs[13] = 1000
+    costs[7] = 0
+    assert m.select(costs, 32) == 7
+    assert m.evaluation_order().index(7) > m.evaluation_order().index(12)
+
+
+def test_rate_packet_field():
+    word = m.rate_word(5, 63)
+    assert word >> 28 == 0xE and (word >> 25) & 7 == 5 and (word >> 19) & 63 == 63
+    assert word & ((1 << 19) - 1) == 0
+    # The field is zero in the opcode-6 header that release 1.1's framing test sends
+    assert (m.header(6, 6, 0x12345) >> 19) & 63 == 0
+
+
+def configured(identity=2):
+    instance = m.Instance()
+    instance.command(m.enumerate_word(identity))
+    return instance
+
+
+def test_rate_writes_the_shadow_and_swap_activates_it():
+    instance = configured()
+    instance.command(m.rate_word(2, 17))
+    assert (instance.shadow.rate_lambda, instance.active.rate_lambda) == (17, 0)
+    instance.command(m.rate_word(2, 9))
+    instance.command(m.swap_word(2))
+    instance.command(m.rate_word(2, 40))
+    assert (instance.shadow.rate_lambda, instance.active.rate_lambda) == (40, 9)
+
+
+def test_rate_framing():
+    instance = configured()
+    # Every other field bit is ignored, and payload words are discarded
+    instance.command(m.header(m.RATE, 2, 0x1FFFFFF & ~(63 << 19) | (11 << 19)))
+    instance.command(0x7FFFFFFF)
+    assert instance.shadow.rate_lambda == 11
+    # Opcode 7 and another instance's RATE write nothing
+    instance.command(m.header(7, 2, 21 << 19))
+    instance.command(m.rate_word(3, 30))
+    assert instance.shadow.rate_lambda == 11
+    # A RATE header ends an open job, which is never executed
+    words = m.job_words(2, m.Job(block_x=1, block_y=1))
+    instance.command(words[0])
+    instance.command(words[1])
+    instance.command(m.rate_word(2, 5))
+    instance.command(words[2])
+    assert instance.results == [] and instance.shadow.rate_lambda == 5
+
+
+def test_reset_clears_both_lambdas():
+    instance = configured()
+    instance.command(m.rate_word(2, 21))
+    instance.command(m.swap_word(2))
+    instance.command(m.rate_word(2, 11))
+    instance.reset(0, m.RESET_MINIMUM)
+    assert (instance.shadow.rate_lambda, instance.active.rate_lambda) == (0, 0)
+
+
+def test_job_keeps_the_lambda_it_started_with():
+    instance = configured()
+    instance.command(m.rate_word(2, 6))
+    instance.command(m.swap_word(2))
+    for word in m.job_words(2, m.Job(block_x=2, block_y=2)):
+        instance.command(word)
+    instance.command(m.rate_word(2, 50))
+    instance.command(m.swap_word(2))
+    result = instance.results[0]
+    assert result.rate_lambda == 6
+    assert result.best_index == m.select(result.costs, 6)
+
+
+def test_result_words_carry_the_rate_term():
+    result = m.BlockResult(m.Job(block_x=3, block_y=4), m.H264, (0, 0), 0, True, (0, 0), (0, 0),
+                           0, 0, False, False, False, [m.MAX_COST] * 25, 24, (2, 2), (0, 0),
+                           late=False, rate_lambda=63)
+    best = m.best_word(result)
+    assert (best >> 20) & 0xFF == 252 and (best >> 28) & 63 == 0
+    assert (best >> 15) & 31 == 24 and best & 0x7FFF == m.MAX_COST
+    assert m.direct_word(result) & ((1 << 34) - 1) == m.MAX_COST
+    result.rate_lambda = 0
+    assert (m.best_word(result) >> 20) & 0x3FFF == 0
+
+
+def test_ramp_scene_costs():
+    import gen_cases
+
+    memory = bytearray(gen_cases.ramp(x, y) for y in range(64) for x in range(64))
+    for codec in (m.H264, m.AVS2):
+        for offset in (-4, -1, 2, 4):
+            source = gen_cases.ramp_source(4, 2, offset)
+            flat1 = m.predict(codec, memory, 4, 2, (0, 0))
+            costs = [m.satd(source, m.bipred(m.predict(codec, memory, 4, 2, m.candidate_delta(k)), flat1))
+                     for k in range(25)]
+            assert costs == gen_cases.ramp_costs(offset)
+
+
 # WORDS AND INSTANCE
 
 def test_enumerate_rewrite_wraps():

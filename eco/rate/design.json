@@ -1,0 +1,79 @@
+{
+  "top": "dmr",
+  "files": [
+    "build/rate/rtl/dmr_clock_gate.sv",
+    "build/rate/rtl/dmr_sram_256x128.sv",
+    "build/rate/rtl/dmr_sram_256x64.sv",
+    "build/rate/rtl/dmr_chain.sv",
+    "build/rate/rtl/dmr_command.sv",
+    "build/rate/rtl/dmr_fill.sv",
+    "build/rate/rtl/dmr_divider.sv",
+    "build/rate/rtl/dmr_colloc.sv",
+    "build/rate/rtl/dmr_window.sv",
+    "build/rate/rtl/dmr_interp_lane.sv",
+    "build/rate/rtl/dmr_interp.sv",
+    "build/rate/rtl/dmr_satd.sv",
+    "build/rate/rtl/dmr_select.sv",
+    "build/rate/rtl/dmr_result.sv",
+    "build/rate/rtl/dmr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "dmr_tb",
+    "files": [
+      "build/rate/tb/dmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=codecs",
+      "+test=early",
+      "+test=config,rate_swap,rate_overlap,rate_shadow",
+      "+test=stall",
+      "+test=reset,rate_reset",
+      "+test=framing,rate_framing",
+      "+test=hold",
+      "+test=window",
+      "+test=refill",
+      "+test=maxcost,rate_maxcost,rate_ties,rate_lambdas",
+      "+test=passthrough"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dmr_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dmr_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": 400
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
