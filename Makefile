@@ -90,6 +90,7 @@ picture:
 include checks.mk
 include views.mk
 include power.mk
+include rate.mk
 
 clean:
 	rm -rf build/bench build/cases

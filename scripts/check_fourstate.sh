@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-work=build/checks/fourstate
+work=${FOURSTATE_WORK:-build/checks/fourstate}
 if [ $# -gt 0 ]; then
   files="$*"
 else
   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 fi
-for file in $files tb/fourstate_tb.sv tb/models/*.v; do
+bench=${FOURSTATE_TB:-tb/fourstate_tb.sv}
+for file in $files $bench tb/models/*.v; do
   if [ ! -f "$file" ]; then
     echo "check_fourstate: missing $file"
     echo "check_fourstate: FAIL"
@@ -29,7 +30,7 @@ TMPDIR=/tmp yosys -q -p "read_verilog -lib tb/models/*.v; read_slang $files --to
 }
 
 # SIMULATE
-iverilog -g2012 -o $work/fourstate.vvp -s fourstate_tb tb/fourstate_tb.sv tb/models/*.v \
+iverilog -g2012 -o $work/fourstate.vvp -s fourstate_tb $bench tb/models/*.v \
   $work/dmr_elaborated.v > $work/compile.log 2>&1 || {
   head -20 $work/compile.log
   echo "check_fourstate: FAIL"
