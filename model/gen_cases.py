@@ -7,11 +7,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dmr_model import (  # noqa: E402
-    AVS2, CADENCE, H264, MAX_COST, MAX_LAMBDA, MAX_RATE, MAX_SCORE, ModelError, RESET_MARKER,
-    Instance, Job, bipred, candidate_delta, codec_word, colloc_entry, colloc_half, delta_copy,
-    delta_length, distance_word, enumerate_word, evaluation_order, expected_words, header,
-    evaluate_block, job_words, list1_deltas, predict, rate_term, rate_word, scale_vectors,
-    swap_word, table_word, unpack_colloc, window_word,
+    AVS2, AVS2_TAPS, CADENCE, DELTA_LIMIT, H264, MAX_COST, MAX_LAMBDA, MAX_RATE, MAX_SCORE,
+    ModelError, RESET_MARKER, Instance, Job, bipred, candidate_delta, candidate_index, codec_word,
+    colloc_entry, colloc_half, delta_copy, delta_length, distance_word, enumerate_word,
+    evaluation_order, expected_words, header, evaluate_block, job_words, list1_deltas, predict,
+    rate_term, rate_word, scale_vectors, swap_word, table_entry, table_word, unpack_colloc,
+    window_word,
 )
 
 KIND_FILL = 0x01
@@ -2084,6 +2085,167 @@ the shadow copy active, and four jobs read the rewritten entries.
     return s
 
 
+# BOTTOM ROW OF THE LANE-1 PATCH
+
+def case_rate_patch_bottom():
+    s = Stimulus("rate_patch_bottom", 6, 1309, """
+AVS2 blocks at a list-1 ratio of 8 (tb = 1, dist1 = 8, then -8), so the list-1 copy of
+dy = -2 (or of dy = +2 for the negative distance) is +16 quarter pels. The collocated vectors
+give a list-1 vector with a vertical fraction, so output row 7 of that candidate takes its
+last filter tap from row 22, the bottom row of the 23-row lane-1 patch. Each block's source
+is the bi-prediction of one such candidate: (0, -2) in the column dx = 0, then (-1, -2) and
+(+2, +2) in later columns. The bottom patch row is bright, so its tap of -1 moves row 7 by
+several levels, and only the right samples there give the single cost of 0.
+""")
+    start(s)
+    texture0 = picture(161)
+    texture1 = picture(162)
+    entry = table_entry(1, 3)
+    blocks = [(2, 2, 8, candidate_index(0, -2)), (4, 2, 8, candidate_index(-1, -2)),
+              (3, 5, -8, candidate_index(2, 2))]
+
+    # Collocated vectors whose list-1 vector has a vertical fraction
+    vectors = []
+    bright_rows = set()
+    for bx, by, dist1, index in blocks:
+        _, dy = candidate_delta(index)
+        for mv_col in ((s.rng.randint(-6, 6), m) for m in (3, -5, 7, -1, 5, 1)):
+            _, _, mv1 = scale_vectors(AVS2, mv_col, entry, dist1)
+            delta1, delta2, _ = list1_deltas(False, entry.tb, dist1, entry.quotient)
+            v1y = mv1[1] + delta_copy(dy, delta1, delta2)
+            bottom = 8 * by + ((mv1[1] - DELTA_LIMIT) >> 2) - 3 + 22
+            if v1y - mv1[1] == DELTA_LIMIT and v1y & 3 and 8 * by + 7 + (v1y >> 2) + 4 == bottom:
+                break
+        else:
+            raise ModelError(f"rate_patch_bottom: no vector reaches the bottom row for block ({bx}, {by})")
+        vectors.append(mv_col)
+        bright_rows.add(bottom)
+
+    def list1_picture(x, y):
+        return 230 if y in bright_rows else texture1(x, y)
+
+    s.fill_window(0, texture0, (0, 0))
+    s.fill_window(2, list1_picture, (0, 0))
+    for (bx, by, _, _), mv_col in zip(blocks, vectors):
+        half = colloc_half(*mv_col, 0)
+        s.own_fill(6, bx, colloc_entry(0, half) if by & 1 else colloc_entry(half, 0))
+    s.drain()
+
+    c = s.cycle + 400
+    for n, ((bx, by, dist1, index), mv_col) in enumerate(zip(blocks, vectors)):
+        s.configure(AVS2, dist1, {0: (entry.tb, entry.td, 0)}, gap=s.gap_to(c - 360))
+        job = Job(block_x=bx, block_y=by, slot=n & 1)
+        s.fill_slot(n & 1, candidate_source(s, job, index), gap=s.gap_to(c - 200))
+        result = s.job_at(c, job)
+        if (result.best_index, result.best_cost, result.mv_col) != (index, 0, mv_col):
+            raise ModelError(f"rate_patch_bottom: block ({bx}, {by}) must select {index} at cost 0")
+        if sorted(result.costs)[1] == 0 or result.window0 or result.window1 or result.saturated:
+            raise ModelError(f"rate_patch_bottom: block ({bx}, {by}) is not clean")
+        c += CADENCE
+
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
+# AVS2 QUARTER-SAMPLE TIES
+
+def tie_rows(rng, fraction):
+    # Half-pixel steps on 15 rows, chosen so that an odd number of them falls on the odd
+    # coefficients of every output row's eight taps
+    odd_taps = [k for k, tap in enumerate(AVS2_TAPS[fraction]) if tap & 1]
+    while True:
+        steps = [rng.getrandbits(1) for _ in range(15)]
+        if all(sum(steps[j + k] for k in odd_taps) & 1 for j in range(8)):
+            return steps
+
+
+def case_rate_quarter_ties():
+    s = Stimulus("rate_quarter_ties", 2, 1310, """
+AVS2 rounding ties at the vertical quarter and three-quarter positions, in each lane. For
+each of four blocks one list is read at a vertical fraction of 1 or 3 with an integer
+horizontal position, and the other at an integer position. The tapped samples of the
+fractional list are 64 a + 32 b, with b chosen so that every filter sum lies exactly half
+way between two outputs, and the integer list is made odd or even so that every
+bi-prediction sum is odd. The source is that bi-prediction, so only a correctly rounded
+tie at all 64 pixels gives the single cost of 0. List 0 takes candidates (0, -1) and
+(0, +1) with the no-scaling entry. List 1 takes (0, 0) with an entry of tb = 0, td = 1
+and dist1 = 1, where the list-1 vector is the negated collocated vector.
+""")
+    rng = s.rng
+    start(s)
+    textures = [picture(171), picture(172)]
+    overrides = [{}, {}]
+    # Block, collocated buffer and vector, fractional lane, candidate
+    blocks = [((1, 1), 0, (0, 0), 0, candidate_index(0, -1)),
+              ((5, 1), 0, (0, 0), 0, candidate_index(0, 1)),
+              ((1, 5), 1, (0, 1), 1, 12),
+              ((5, 5), 1, (0, -1), 1, 12)]
+    config = {0: (1, 1, 1), 1: (0, 1, 0)}
+
+    def memory(lane):
+        return bytes(overrides[lane].get((x, y), textures[lane](x, y)) for y in range(64) for x in range(64))
+
+    for (bx, by), buffer, mv_col, lane, index in blocks:
+        tb, td, noscale = config[buffer]
+        _, mv0, mv1 = scale_vectors(AVS2, mv_col, table_entry(tb, td, noscale), 1)
+        dx, dy = candidate_delta(index)
+        vectors = [(mv0[0] + dx, mv0[1] + dy), mv1]
+        fractional = vectors[lane]
+        integer = vectors[1 - lane]
+        fraction = fractional[1] & 3
+        if fractional[0] & 3 or fraction not in (1, 3) or integer[0] & 3 or integer[1] & 3:
+            raise ModelError(f"rate_quarter_ties: block ({bx}, {by}) has the wrong fractions")
+
+        # Tapped rows of the fractional list
+        first_row = 8 * by + (fractional[1] >> 2) - 3
+        for i in range(8):
+            x = 8 * bx + i + (fractional[0] >> 2)
+            for r, step in enumerate(tie_rows(rng, fraction)):
+                overrides[lane][(x, first_row + r)] = 64 * rng.randint(1, 2) + 32 * step
+        samples = memory(lane)
+        taps = AVS2_TAPS[fraction]
+        for j in range(8):
+            for i in range(8):
+                x = 8 * bx + i + (fractional[0] >> 2)
+                total = sum(taps[k] * samples[64 * (first_row + j + k) + x] for k in range(8))
+                if (total + 32) % 64 or not 0 < (total + 32) >> 6 < 255:
+                    raise ModelError(f"rate_quarter_ties: pixel ({i}, {j}) of block ({bx}, {by}) is no tie")
+
+        # Integer list, odd against the tie
+        tie = predict(AVS2, samples, bx, by, fractional)
+        for j in range(8):
+            for i in range(8):
+                x = 8 * bx + i + (integer[0] >> 2)
+                y = 8 * by + j + (integer[1] >> 2)
+                value = textures[1 - lane](x, y)
+                overrides[1 - lane][(x, y)] = value ^ 1 if (value + tie[8 * j + i]) % 2 == 0 else value
+
+    for lane in (0, 1):
+        samples = memory(lane)
+        s.fill_window(2 * lane, lambda x, y, samples=samples: samples[64 * (y & 63) + (x & 63)], (0, 0))
+    for (bx, by), buffer, mv_col, lane, index in blocks:
+        half = colloc_half(*mv_col, buffer)
+        s.own_fill(6 + buffer, bx, colloc_entry(0, half) if by & 1 else colloc_entry(half, 0))
+    s.drain()
+
+    s.configure(AVS2, 1, config)
+    c = s.cycle + 400
+    for n, ((bx, by), buffer, mv_col, lane, index) in enumerate(blocks):
+        job = Job(block_x=bx, block_y=by, colloc_buffer=buffer, slot=n & 1)
+        s.fill_slot(n & 1, candidate_source(s, job, index), gap=s.gap_to(c - 200))
+        result = s.job_at(c, job)
+        if (result.best_index, result.best_cost) != (index, 0) or sorted(result.costs)[1] == 0:
+            raise ModelError(f"rate_quarter_ties: block ({bx}, {by}) must select {index} alone at cost 0")
+        if result.window0 or result.window1:
+            raise ModelError(f"rate_quarter_ties: block ({bx}, {by}) leaves its window")
+        c += CADENCE
+
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
 CASES = {
     "workload": case_workload,
     "codecs": case_codecs,
@@ -2105,6 +2267,8 @@ CASES = {
     "rate_reset": case_rate_reset,
     "rate_lambdas": case_rate_lambdas,
     "rate_shadow": case_rate_shadow,
+    "rate_patch_bottom": case_rate_patch_bottom,
+    "rate_quarter_ties": case_rate_quarter_ties,
 }
 
 

@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=codecs",
+      "+test=codecs,rate_patch_bottom,rate_quarter_ties",
       "+test=early",
       "+test=config,rate_swap,rate_overlap,rate_shadow",
       "+test=stall",
