@@ -64,10 +64,16 @@ ci-check-floorplan:
 # finishes as the base does. ORFS would copy the final SDC from 5_route.sdc, which the
 # variant lacks, and the recipe copies the ECO's own SDC instead. The ECO first swaps cells
 # between the L and SL flavours, which keeps every wire. Where that is not enough, it adds
-# a few slew and hold buffers and reroutes their nets and neighbours. The detailed route
-# then passes over the whole design again: on the closure run it took 30 minutes and about
-# 44 GB on 8 threads, so the buffers are capped. Since that route covers the whole design
-# whatever the count, the hold cap is 16: the first release 1.1 run needed 8, the old cap.
+# a few slew and hold buffers and removes the wires of their nets and neighbours. A round
+# runs in three steps, each an OpenROAD process of its own: the edit (flow/eco.tcl) with
+# the timer and both SPEF corners, the route of the nets without wires
+# (flow/eco_route.tcl), which loads no timing data, and the timing step, which extracts
+# the routed result and reports it. The route holds every untouched net and frees held nets
+# around each violation that remains, and its checker compares with the round's routed
+# start (ECO_ODB). When its passes (ECO_ROUTE_PASSES) do not converge, it routes the whole
+# design in a process of its own, about 44 GB on 8 threads, and only with
+# ECO_ROUTE_FALLBACK_GB available, so the hold cap stays at 16: the first release 1.1 run
+# needed 8, the old cap.
 ECO_BASE ?= $(FLOW_WORK)/results/asap7/dmr/base
 ECO_THREADS ?= 8
 ECO_MAX_BUFFERS ?= 4
@@ -78,6 +84,11 @@ eco_flow = $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) \
 	ECO_ODB=$(2)/6_final.odb ECO_SLOW_SPEF=$(2)/6_final.spef ECO_FAST_SPEF=$(2)/6_final.spef \
 	ECO_MAX_BUFFERS=$(ECO_MAX_BUFFERS) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
 	ECO_MAX_HOLD_BUFFERS=$(ECO_MAX_HOLD_BUFFERS) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
+eco_round = $(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route \
+	  ECO_ROUTE_INPUT=$(FLOW_WORK)/results/asap7/dmr/$(1)/5_eco.odb \
+	  ECO_ROUTE_OUTPUT=$(FLOW_WORK)/results/asap7/dmr/$(1)/6_1_fill.odb && \
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_timing ECO_STEP=timing
 
 .PHONY: eco
 
@@ -85,8 +96,8 @@ eco_flow = $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) \
 # 0.4 ps under hold on the closure run, so a second round starts from the first round's
 # extracted result (variant eco1) and writes the variant eco that is handed off.
 eco: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef
-	$(call eco_flow,eco1,$(ECO_BASE)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call eco_round,eco1,$(ECO_BASE))
 	$(call eco_flow,eco1,$(ECO_BASE)) do-6_report
-	$(call eco_flow,eco,$(ECO_FIRST)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call eco_round,eco,$(ECO_FIRST))
 	$(call eco_flow,eco,$(ECO_FIRST)) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

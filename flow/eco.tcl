@@ -2,9 +2,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DMR_ROOT)/flow/eco_cells.tcl
 
 # INPUTS
-set inputs [list $::env(ECO_ODB) $::env(DMR_SDC)]
-foreach corner $::env(CORNERS) {
-  lappend inputs $::env(ECO_[string toupper $corner]_SPEF)
+# The edit step reads the routed base and its SPEF. The timing step (ECO_STEP = timing) reads
+# the result of flow/eco_route.tcl and extracts it.
+set timing_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "timing"}]
+set change_file $::env(REPORTS_DIR)/eco_changes.rpt
+if {$timing_step} {
+  set database $::env(RESULTS_DIR)/6_1_fill.odb
+  set inputs [list $database $::env(DMR_SDC) $change_file]
+} else {
+  set database $::env(ECO_ODB)
+  set inputs [list $database $::env(DMR_SDC)]
+  foreach corner $::env(CORNERS) {
+    lappend inputs $::env(ECO_[string toupper $corner]_SPEF)
+  }
 }
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
@@ -15,21 +25,34 @@ foreach file $inputs {
 # LOAD
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
+read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
-  error "$::env(ECO_ODB) holds no placed design"
+  error "$database holds no placed design"
 }
 
 # PARASITICS
-# The SPEF of each corner is read from the routed base (ECO_SLOW_SPEF, ECO_FAST_SPEF). An
-# extraction in this session would rewrite the routed wires, and detailed_route then stops
-# with DRT-0206 on nets that the ECO never touched.
+# The edit reads the SPEF of each corner from the routed base (ECO_SLOW_SPEF, ECO_FAST_SPEF).
+# An extraction in that session would rewrite the routed wires, which the route then
+# finds changed on nets that the ECO never touched (DRT-0206).
+foreach corner $::env(CORNERS) {
+  if {$timing_step} {
+    set spef($corner) $::env(OBJECTS_DIR)/eco.spef
+  } else {
+    set spef($corner) $::env(ECO_[string toupper $corner]_SPEF)
+  }
+}
+if {$timing_step} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+}
+
 proc read_corners {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_[string toupper $corner]_SPEF)
+    read_spef -corner $corner $::spef($corner)
   }
 }
 
@@ -97,19 +120,10 @@ set ::clock_tree_built 1
 source $::env(DMR_SDC)
 set_propagated_clock [all_clocks]
 read_corners
-report_corners "before ECO"
-
-# CHANGE LIST
-set change_file $::env(REPORTS_DIR)/eco_changes.rpt
-set changes [open $change_file w]
-puts $changes [format "%-60s %-24s %-24s %-6s %12s %12s" instance "old master" "new master" reason "before (ps)" "after (ps)"]
-set change_count [dict create skew 0 setup 0 hold 0 slew 0 buffer 0]
-
-proc record_change {name old new reason before after} {
-  puts $::changes [format "%-60s %-24s %-24s %-6s %12.1f %12.1f" $name $old $new $reason $before $after]
-  flush $::changes
-  dict incr ::change_count $reason
-  utl::info FLW 170 [format "%s %s: %s to %s, %.1f to %.1f ps" $reason $name $old $new $before $after]
+if {$timing_step} {
+  report_corners "after ECO"
+} else {
+  report_corners "before ECO"
 }
 
 # VT SHARE
@@ -136,7 +150,56 @@ set slvt_limit 35.0 ;# percent of cells
 proc slvt_share {} {
   return [expr {100.0 * $::slvt_cells / $::signal_cells}]
 }
+
+proc report_peak_memory {step} {
+  set handle [open /proc/[pid]/status]
+  regexp {VmHWM:\s+(\d+) kB} [read $handle] -> peak
+  close $handle
+  utl::info FLW 186 [format "ECO %s: peak memory %.1f GB" $step [expr {$peak / 1e6}]]
+}
+
+# SUMMARY
+# The timing step appends the routed figures to the edit's change list and ends here.
+if {$timing_step} {
+  set changes [open $change_file]
+  set counts [regexp -all -inline -line {^# (\w+) changes: (\d+)$} [read $changes]]
+  close $changes
+  set change_count [dict create]
+  foreach {- reason count} $counts {
+    dict set change_count $reason $count
+  }
+  foreach reason {skew setup hold slew buffer} {
+    if {![dict exists $change_count $reason]} {
+      error "$change_file has no count of $reason changes"
+    }
+  }
+  set changes [open $change_file a]
+  foreach corner $::env(CORNERS) {
+    puts $changes [format "# %s corner after ECO: setup slack %.1f ps, hold slack %.1f ps" $corner \
+      [worst_slack max -scenes $corner] [worst_slack min -scenes $corner]]
+  }
+  puts $changes "# slew after ECO: [worst_slew]"
+  puts $changes [format "# SLVT share after ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
+  close $changes
+  utl::info FLW 175 [format "ECO: %d clock, %d setup, %d hold and %d slew swaps, %d buffers, SLVT share %.2f%%, changes in %s" \
+    [dict get $change_count skew] [dict get $change_count setup] [dict get $change_count hold] [dict get $change_count slew] \
+    [dict get $change_count buffer] [slvt_share] $change_file]
+  report_peak_memory timing
+  exit
+}
 utl::info FLW 171 [format "SLVT share before ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
+
+# CHANGE LIST
+set changes [open $change_file w]
+puts $changes [format "%-60s %-24s %-24s %-6s %12s %12s" instance "old master" "new master" reason "before (ps)" "after (ps)"]
+set change_count [dict create skew 0 setup 0 hold 0 slew 0 buffer 0]
+
+proc record_change {name old new reason before after} {
+  puts $::changes [format "%-60s %-24s %-24s %-6s %12.1f %12.1f" $name $old $new $reason $before $after]
+  flush $::changes
+  dict incr ::change_count $reason
+  utl::info FLW 170 [format "%s %s: %s to %s, %.1f to %.1f ps" $reason $name $old $new $before $after]
+}
 
 # FLAVOUR SWAPS
 # A swap is kept only if it gains at least this much at its endpoint.
@@ -524,92 +587,16 @@ if {$reroute} {
   }
   utl::info FLW 165 "[dict size $touched] new or moved cells, [dict size $neighbours] cells beside them, [dict size $changed] nets, $destroyed detailed wires removed"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  # DETAILED ROUTE
-  # The router can stop with DRT-1231 on a pin without an access point, on a net that the
-  # ECO did not touch. That net's wires are removed too and the router runs again.
-  proc route_eco {block} {
-    set report $::env(REPORTS_DIR)/5_eco_drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-      set start [clock seconds]
-      if {![catch {tee -variable log [list detailed_route -output_drc $report -verbose 1]} message]} break
-      if {$message ne "DRT-1231" || $attempt == 4} {
-        error $message
-      }
-      foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
-        foreach word [split $line " "] {
-          set word [string trim $word ".,:;()'\""]
-          set net NULL
-          set iterm [$block findITerm $word]
-          if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-          } elseif {[$block findNet $word] ne "NULL"} {
-            set net [$block findNet $word]
-          }
-          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            utl::info FLW 166 "DRT-1231: rerouting [$net getName]"
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-      }
-    }
-    set violations 0
-    if {[file exists $report]} {
-      set handle [open $report]
-      set violations [regexp -all {violation type} [read $handle]]
-      close $handle
-    }
-    utl::info FLW 167 "detailed route: $violations DRC violations after [expr {[clock seconds] - $start}] s"
-    if {$violations > 0} {
-      error "detailed route left $violations DRC violations"
-    }
-  }
-
-  route_eco $block
-
-  # Rerouted long nets can break antenna rules again.
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    route_eco $block
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-  if {![design_is_routed]} {
-    error "unrouted nets after the ECO"
-  }
-
-  # FILL AND SUPPLIES
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
 }
 
 # RESULT
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The nets without wires are routed by flow/eco_route.tcl in processes of their own, which
+# hold no timer or parasitics, and the timing step reads its result.
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/5_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# The extraction comes after the database is written, since it rewrites the wires.
-if {$reroute} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
-  }
-}
-report_corners "after ECO"
-
-# SUMMARY
-set state "after ECO"
 dict for {reason count} $change_count {
   puts $changes "# $reason changes: $count"
 }
-foreach corner $::env(CORNERS) {
-  puts $changes [format "# %s corner %s: setup slack %.1f ps, hold slack %.1f ps" $corner $state \
-    [worst_slack max -scenes $corner] [worst_slack min -scenes $corner]]
-}
-puts $changes "# slew $state: [worst_slew]"
-puts $changes [format "# SLVT share after ECO: %.2f%% of %d cells" [slvt_share] $signal_cells]
 close $changes
-utl::info FLW 175 [format "ECO: %d clock, %d setup, %d hold and %d slew swaps, %d buffers, SLVT share %.2f%%, changes in %s" \
-  [dict get $change_count skew] [dict get $change_count setup] [dict get $change_count hold] [dict get $change_count slew] \
-  [dict get $change_count buffer] [slvt_share] $change_file]
+report_peak_memory edit
