@@ -9,6 +9,7 @@ CLOCK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CLOCK_MODES ?= func shift
 VT_DB ?= $(CHECK_RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+FOURSTATE_FILES ?=
 PAIR_LIB_SLOW ?= $(or $(VIEWS_DIR),build/views)/dmr_slow.lib
 PAIR_LIB_FAST ?= $(or $(VIEWS_DIR),build/views)/dmr_fast.lib
 VIEWS_DB ?= $(or $(VIEWS_RESULTS),$(CHECK_RESULTS))/6_final.odb
@@ -50,7 +51,7 @@ check-vt:
 	VT_INPUT=$(VT_DB) $(CHECK_OPENROAD) scripts/check_vt.tcl
 
 check-fourstate:
-	scripts/check_fourstate.sh
+	scripts/check_fourstate.sh $(FOURSTATE_FILES)
 
 check-scan:
 	@$(call check_input,$(SCAN_NETLIST),SCAN_NETLIST)

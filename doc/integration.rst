@@ -311,6 +311,38 @@ database and GDS that the ECO stage of the main flow run leaves in
        pin capacitance is zero, because the tables already hold the net. The models describe
        the mode ``func`` with ``scan_enable`` at 0.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 adds the rate term of *Aitutaki-DMR specification*, section Rate term, as a
+functional ECO on the final layout of release 1.1. Release 1.1's RTL, bench, flow and
+scripts stay as they are, so ``make`` rebuilds that database, and the one change to the
+base is the route of its own ECO rounds, which now runs in a process of its own. The change
+itself lives in ``eco/rate``, and ``make rate-eco`` applies it.
+
+- ``make rate-sources`` applies the RTL and bench patches to copies under ``build/rate``,
+  and ``make rate-synth`` synthesises the patched RTL with release 1.1's settings. That
+  netlist is sign-off's reference for equivalence.
+- The edit (``eco/rate/eco.tcl``) compares the patched netlist with the base's, proves the
+  registers that match, and carries only what differs into the base database: the new and
+  changed registers and the cones that feed them. Every start cell keeps its place. A new
+  cell is placed in free sites at the centre of the cells it connects to, and a start net
+  that feeds several new cells drives them through one buffer, so that base paths see one
+  pin.
+- New registers are scan flops. Each takes the nearest leaf net of its own branch of the
+  clock tree, and joins the scan chains in pairs between two flops of the same leaf, so
+  that no chain changes its parity.
+- Only the patch is repaired. Setup repair runs with every start cell held, and a patch
+  endpoint under the hold target at FF gets a buffer in front of its pin.
+- The route (``flow/eco_route.tcl``) runs in a process with no timer or parasitics. It routes
+  the open nets with every other net held, checks tiles around every changed net with the
+  router's checker, and frees the held nets in a window around each new marker for the
+  next pass. The timing step (``eco/rate/timing.tcl``) then extracts the routed result, and
+  a repair that adds cells routes again the same way.
+- The variant then finishes as the base does, and ``signoff/dmr_rate.toml`` signs it off
+  with the same limits, the base's final database as its frozen start and the ECO's own
+  goals.
+
 Figures
 =======
 

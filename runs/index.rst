@@ -391,3 +391,24 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (router), 0 (sign-off)
      - 19,944
      - *Release run of 90625d5*
+   * - base rebuilt from a clean checkout, its ECO rounds with the route in a process of its
+       own (variant ``eco``)
+     - 09b1594 (base), adb8a0a (ECO rounds)
+     - SIGNOFF PASS (``signoff/dmr.toml``); power 71.36 mW
+     - +12.0
+     - 0.00
+     - +1.6 at FF
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 19,944
+     - *Release 1.2 on the development build*
+   * - release 1.2's functional ECO on that base (variant ``rate_eco``)
+     - the commit of that record
+     - route pass 5 of the ECO; one checker marker left after pass 4
+     - +11.0 (estimates)
+     - 
+     - +1.6 at FF (estimates)
+     - 
+     - 1 (checker)
+     - 
+     - *Release 1.2 on the development build*

@@ -1,6 +1,8 @@
 """Picture of the final layout with the SRAMs, the keep-out and the pin bands marked.
 
-Usage: $PYTHON_EXE scripts/layout_picture.py DEF GDS LEF_DIR OUT.png
+Usage: $PYTHON_EXE scripts/layout_picture.py DEF GDS LEF_DIR OUT.png [START_DEF]
+
+With START_DEF, the cells that an ECO added to that layout are marked too.
 """
 
 import re
@@ -18,6 +20,7 @@ WIRES = {30: 0x6a6a6a, 40: 0x5e5e5e, 50: 0x525252, 60: 0x2a2a2a, 70: 0x2a2a2a}
 SRAM_LAYER = (1000, 0)
 KEEPOUT_LAYER = (1001, 0)
 PIN_LAYER = (1002, 0)
+ECO_LAYER = (1003, 0)
 
 
 def fail(message):
@@ -70,11 +73,31 @@ def read_def(path):
     return dbu, srams, blockages[0], pins
 
 
+def placed_cells(path):
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        fail(f"no COMPONENTS section in {path}")
+    cells = {}
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 section.group(2), re.M):
+        cells[name] = (int(x), int(y))
+    if len(cells) != int(section.group(1)):
+        fail(f"read {len(cells)} placed cells of {section.group(1)} in {path}")
+    return cells
+
+
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: layout_picture.py DEF GDS LEF_DIR OUT.png")
-    def_path, gds_path, lef_dir, out_path = sys.argv[1:]
+    if len(sys.argv) not in (5, 6):
+        fail("usage: layout_picture.py DEF GDS LEF_DIR OUT.png [START_DEF]")
+    def_path, gds_path, lef_dir, out_path = sys.argv[1:5]
     dbu, srams, keepout, pins = read_def(def_path)
+    added = []
+    if len(sys.argv) == 6:
+        start = placed_cells(sys.argv[5])
+        added = [place for name, place in placed_cells(def_path).items() if name not in start]
+        if not added:
+            fail(f"no cell of {def_path} is new against {sys.argv[5]}")
     sizes = macro_sizes(lef_dir, {master for _, master, *_ in srams})
 
     layout = db.Layout()
@@ -99,6 +122,12 @@ def main():
     for _, x, y in pins:
         top.shapes(pin_layer).insert(box(x - half, y - half, x + half, y + half))
 
+    # ECO cells are drawn as 1 um squares, since a cell is a fraction of a pixel.
+    eco_layer = layout.layer(*ECO_LAYER)
+    half = int(0.5 * dbu)
+    for x, y in added:
+        top.shapes(eco_layer).insert(box(x - half, y - half, x + half, y + half))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
@@ -120,11 +149,13 @@ def main():
     add(*SRAM_LAYER, 0x2f6fd0, 0)
     add(*KEEPOUT_LAYER, 0xd03030, 5, 0xff4040)
     add(*PIN_LAYER, 0xf0c020, 0)
+    add(*ECO_LAYER, 0x30e060, 0)
 
     view.max_hier()
     view.zoom_fit()
     view.save_image(out_path, WIDTH, HEIGHT)
-    print(f"layout_picture: {len(srams)} SRAMs, {len(pins)} pins, written {out_path}")
+    marked = f", {len(added)} ECO cells" if added else ""
+    print(f"layout_picture: {len(srams)} SRAMs, {len(pins)} pins{marked}, written {out_path}")
 
 
 if __name__ == "__main__":

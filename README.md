@@ -33,6 +33,16 @@ an empty build folder, started at the beginning of a session, in 3 h 45 min. Its
 `signoff run signoff/dmr.toml --release` on the same build then gave `SIGNOFF PASS` with 29
 checks passed and nothing open. Release 1.0 stays buildable from its own commit.
 
+**Release 1.2 is not released yet.** It adds a motion-vector rate term to the candidate score
+(*dmr interface*, RATE packet and Per-block arithmetic) as a functional ECO on the layout of
+release 1.1, and `make signoff` at this commit builds it: release 1.1's flow and ECO rounds,
+then the ECO of `eco/rate`. On the development build (run record *Release 1.2 on the
+development build*) the rebuilt base, whose ECO rounds now route in a process of their own
+with no process above 15.8 GB, gave `SIGNOFF PASS` with 29 checks. The functional ECO's
+edit met setup and hold on placement estimates, but its route left one checker marker
+after four passes in 1 h 24 min and was not finished, so release 1.2 has no sign-off figure
+yet. Release 1.1 stays buildable from its own commit.
+
 ## Release 1.1 against release 1.0
 
 Release 1.1 keeps the clock, outline, port budgets and targets of release 1.0 and takes the
@@ -96,14 +106,17 @@ ECO round. Release 1.0's figures stand in its run record *Release 1.0*.
   margin of 7 ps at global route does not cover the routed clock's departure from its
   estimate, which differs by gate (run record *Clock tree: routed arrivals against the tree
   stage*).
-- The ECO's reroute still covers the whole design: 34.7 min, and a peak of 47.1 GB on a
-  48.3 GB machine, for which a swap file was added during the run (it was not used).
+- The ECO's reroute of release 1.1 covered the whole design: 34.7 min, and a peak of 47.1 GB
+  on a 48.3 GB machine, for which a swap file was added during the run (it was not used).
+  The route now runs in a process of its own. On the development build of release 1.2 the
+  base's rounds routed their 47 nets in one pass with no process above 15.8 GB (run record
+  *Release 1.2 on the development build*).
 - Skew passes by 13.1 ps with no clock swap.
 
 The release runs before (run records *Release run of 9d2af57*, *Release 1.0*, *Release run*)
 and the closure run have records of their own. The run table (*Runs*) has a row for each
 decisive run, and each has a record under `runs/`.
-`runs/signoff.csv` is generated: `signoff run --record` (`make signoff-run`) writes it with
+`runs/signoff.csv` is generated: `signoff run --record` (`make signoff-base`, `make signoff-run`) writes it with
 the main figures of a whole run, here release 1.1's. There is one level, so flat timing across
 a hierarchy does not apply.
 
@@ -139,7 +152,9 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the whole flow from the RTL to GDS, the ECO stage, the hand-off views, `signoff run` with `--record` (beside the views and own checks, its log in `build/signoff-run.log`), and every own check; it fails if any of them fails |
+| `make signoff` | the whole flow from the RTL to GDS and the ECO stage (release 1.1's final database), `signoff run signoff/dmr.toml --record` on it when it differs from release 1.1's by checksum (log `build/signoff-base.log`), release 1.2's ECO, the hand-off views of the ECO's layout, `signoff run signoff/dmr_rate.toml --record` (beside the views and own checks, its log in `build/signoff-run.log`), and every own check on the ECO's layout; it fails if any of them fails |
+| `make rate-sources`, `make rate-synth`, `make rate-eco` | release 1.2: the RTL and bench patches of `eco/rate` applied to copies under `build/rate`, their synthesis with release 1.1's settings, and the functional ECO on the base's final database (variant `rate_eco`) |
+| `make rate-bench`, `make rate-signoff-ci`, `make rate-early` | release 1.2's bench runs on the patched RTL, its `signoff run` of lock, design, bench, mutants and coverage, and `--early` on its synthesised netlist |
 | `make -f flow.mk synth floorplan place cts grt route final`, then `make -f flow.mk eco` | the flow, one database a stage under `build/flow/`; `eco` runs the ECO stage twice and writes the variant `eco` that is handed off |
 | `make views` | hand-off views of the final layout under `build/views/`: GDS, LEF abstract, netlist, the SDC of each mode, SPEF, and Liberty at SS, TT and FF |
 | `make own-checks` | the own checks on the final layout: pins, clock, Vt, four-state, scan, pair, views and floorplan |
