@@ -192,6 +192,12 @@ cannot move a held wire, and new cells sit in free sites under the base's routin
 markers can only go in a later pass. The marker left after pass 4 is a corner spacing on M3
 between ``clknet_leaf_405_clk_regs`` and ``net12298``, which the router did not report
 although both nets were free. No process went above 21.8 GB, but four passes took 1 h 24 min (13:55 to 15:19),
-which does not fit a release run in one session. Pass 5 was still running when this record
-was written, so the ECO's timing after routing, its final report and its sign-off are not
-measured yet.
+which does not fit a release run in one session. Passes 5 and 6 left the same marker, and
+the route then stopped, since the whole-design fallback was disabled for this run:
+
+.. code-block:: text
+
+   ECO route: 1 violations, 0 open nets, antenna violations 0 after pass 6, and the route of the whole design needs 999 GB, with 45.6 GB available
+
+The ECO's timing after routing, its final report and its sign-off are therefore not
+measured.

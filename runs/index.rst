@@ -404,7 +404,7 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - *Release 1.2 on the development build*
    * - release 1.2's functional ECO on that base (variant ``rate_eco``)
      - the commit of that record
-     - route pass 5 of the ECO; one checker marker left after pass 4
+     - ECO route stopped after pass 6 with one checker marker
      - +11.0 (estimates)
      - 
      - +1.6 at FF (estimates)

@@ -39,8 +39,8 @@ release 1.1, and `make signoff` at this commit builds it: release 1.1's flow and
 then the ECO of `eco/rate`. On the development build (run record *Release 1.2 on the
 development build*) the rebuilt base, whose ECO rounds now route in a process of their own
 with no process above 15.8 GB, gave `SIGNOFF PASS` with 29 checks. The functional ECO's
-edit met setup and hold on placement estimates, but its route left one checker marker
-after four passes in 1 h 24 min and was not finished, so release 1.2 has no sign-off figure
+edit met setup and hold on placement estimates, but its route stopped after six passes
+with one checker marker left, so release 1.2 has no sign-off figure
 yet. Release 1.1 stays buildable from its own commit.
 
 ## Release 1.1 against release 1.0
