@@ -195,16 +195,20 @@ Scan
 
 Every flop is a scan flop, stitched by location into eight chains that run from ``scan_in[i]``
 to ``scan_out[i]``. The chains shift at 4 ns (250 MHz) in the mode ``shift``. The table gives
-the chains of release 1.0, as check-scan traced them in the final netlist.
+the chains of release 1.2's layout, as the ECO script traced them after its edit; check-scan
+traces the handed-off netlist against the same table in *dmr interface*, section Ports. In
+releases 1.0 and 1.1, chains 0, 2 and 5 held 3,070 flops, the other five 3,071, and 24,565 in
+all. The ECO added its 78 flops in pairs, 12 to chain 0 and 66 to chain 1, so every chain
+kept its parity.
 
-================================  ===========================  =========================
-item                              chains 0, 2 and 5            chains 1, 3, 4, 6 and 7
-================================  ===========================  =========================
-flops per chain                   3,070                        3,071
-inversion from input to output    none                         one
-================================  ===========================  =========================
+================================  =======  =======  ================  =====================
+item                              chain 0  chain 1  chains 2 and 5    chains 3, 4, 6 and 7
+================================  =======  =======  ================  =====================
+flops per chain                   3,082    3,137    3,070             3,071
+inversion from input to output    none     one      none              one
+================================  =======  =======  ================  =====================
 
-The eight chains hold 24,565 flops in all. ASAP7 scan flops have only a QN output, so each
+The eight chains hold 24,643 flops in all. ASAP7 scan flops have only a QN output, so each
 stage inverts, and check-scan found no other inversion on any chain. A chain of even length
 delivers a bit at ``scan_out[i]`` as it entered ``scan_in[i]``, one chain length later, and a
 chain of odd length delivers it inverted. The flops along a chain hold the bit alternately

@@ -306,6 +306,9 @@ set summary {}
 set whole_done 0
 set windowed 0
 set acted {}
+set reference_found {}
+set scratch {}
+set redrawn {}
 for {set pass 1} {1} {incr pass} {
   # When the passes run out, the whole design is routed in one process with no net held. On
   # 8 threads that took 43.7 GB, so it starts only with ECO_ROUTE_FALLBACK_GB available, and
@@ -412,15 +415,25 @@ for {set pass 1} {1} {incr pass} {
       }
     }
     set candidates [dict values $unique]
-    set known {}
-    if {[dict size $suspects] > 0} {
-      lassign [run_checks reference_$pass $reference [dict keys $suspects] $dbu] found_before peaks
+    # The reference does not change from pass to pass, so each tile of it is checked once.
+    set unchecked {}
+    foreach tile [dict keys $suspects] {
+      if {![dict exists $reference_found $tile]} {
+        lappend unchecked $tile
+      }
+    }
+    if {[llength $unchecked] > 0} {
+      lassign [run_checks reference_$pass $reference $unchecked $dbu] found_before peaks
       lappend check_peaks {*}$peaks
       foreach {tile markers} $found_before {
-        foreach marker $markers {
-          if {[lindex $marker 0] in [dict get $suspects $tile]} {
-            dict set known [lindex $marker 0] 1
-          }
+        dict set reference_found $tile $markers
+      }
+    }
+    set known {}
+    dict for {tile keys} $suspects {
+      foreach marker [dict get $reference_found $tile] {
+        if {[lindex $marker 0] in $keys} {
+          dict set known [lindex $marker 0] 1
         }
       }
     }
@@ -460,6 +473,27 @@ for {set pass 1} {1} {incr pass} {
   set pass_input $pass_output
   incr windowed
 
+  # REDRAWN MARKERS
+  # A checker marker whose nets this pass routed from scratch, and which the router drew again
+  # in the same place with no violation of its own, is one that the router takes as legal. The
+  # passes cannot move it, so it ends them; it is listed in the summary and left to the
+  # sign-off's routing check, which judges the finished layout.
+  set redrawn {}
+  if {[llength $router] == 0} {
+    set kept {}
+    foreach marker $acted {
+      if {[dict exists $scratch [lindex $marker 0]]} {
+        lappend redrawn $marker
+      } else {
+        lappend kept $marker
+      }
+    }
+    set acted $kept
+  }
+  foreach marker $redrawn {
+    utl::warn FLW 184 "ECO route, pass $pass: drawn again after its nets were routed from scratch, left to the sign-off's routing check: [marker_text $marker]"
+  }
+
   if {[llength $acted] == 0 && [dict get $result open] == 0 && [dict get $result antennas] == 0} break
   set remaining [format "%d violations, %d open nets, antenna violations %s" [llength $acted] \
     [dict get $result open] $antennas]
@@ -469,12 +503,20 @@ for {set pass 1} {1} {incr pass} {
   # its checker reports (a spacing and end-of-line keep-out on M2 within one net, on ORFS's
   # asap7 gcd). A marker that a pass leaves again has its nets rerouted from scratch. Where
   # the router draws the same wires again, the passes run out and the route stops.
+  # The router leaves no violation of its own at a checker marker, so freeing the marker's
+  # nets alone changes nothing there (the development build's second pass moved no net): a
+  # checker marker has its nets routed from scratch in the next pass at once.
   set margin [expr {round($first_margin * (2 ** ($windowed - 1)) * $dbu)}]
+  set scratch {}
   foreach marker $acted {
     lassign $marker key sources box
+    set checker [expr {[llength $router] == 0}]
+    if {$checker} {
+      dict set scratch $key 1
+    }
     foreach name [marker_nets $sources] {
       dict set free_nets $name 1
-      if {[dict exists $repeated $key]} {
+      if {$checker || [dict exists $repeated $key]} {
         dict set rerouted $name 1
       }
     }
@@ -499,6 +541,12 @@ if {$pass_input ne $input} {
 }
 
 lappend summary "fill and supplies: $seconds s"
+if {[llength $redrawn] > 0} {
+  lappend summary "left to the sign-off's routing check, drawn again by the router after a route from scratch: [llength $redrawn]"
+  foreach marker $redrawn {
+    lappend summary "  [marker_text $marker]"
+  }
+}
 set handle [open $summary_file w]
 puts $handle [join $summary \n]
 close $handle

@@ -74,3 +74,25 @@ reason = "the rate term adds 78 flops to the clock tree and replaces the cones o
 [[goal]]
 figure = "power_mw"
 max = 86.8
+
+# ECO size, set from the patch and the route method before the release run.
+# Cells added: the patch's cells (660 on the development build: the patched netlist's new
+# and changed cones after the sweep, with the setup repair's resized and new cells), and
+# room for the hold buffers of the routed repair rounds.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+# Cells removed: the 102 cells of the 28 changed registers' old cones, which frozen's except
+# lists by name; any other removal is an error of the sweep.
+[[goal]]
+figure = "cells_removed"
+max = 102
+
+# Nets rerouted: the nets that lose their wires in the edit (changed pins, and the held nets
+# over a new cell, 1,316 on the development build), with the held nets that the route's
+# windows free (1,401 rerouted in all after four passes on the development build). A
+# fallback to the whole-design route reroutes every one of the 131,968 nets and fails here.
+[[goal]]
+figure = "nets_rerouted"
+max = 2000

@@ -291,3 +291,70 @@ proc insert_hold_buffers {misses prefix setup_margin} {
   }
   return $buffers
 }
+
+# SETUP REPAIR
+# The resizer works on the patch alone. Every other cell, and every net with a pin on one, is
+# held by dont_touch, since the resizer stops with RSZ-3006 on a free net that has a held
+# load. For the time of the repair the clock pins of the patch's registers get the extra
+# margin as setup uncertainty, so that the base's endpoints are left as they are. A pin's
+# uncertainty replaces the clock's, so it is set to the SDC's plus the margin. On a routed
+# database the resizer only sizes cells and swaps their flavour: its buffering there stopped
+# with RSZ-0074 on a held net whose global route it could not rebuild.
+proc sdc_setup_uncertainty {} {
+  set handle [open $::env(DMR_SDC)]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $text -> value]} {
+    error "ECO: no setup uncertainty in $::env(DMR_SDC)"
+  }
+  return $value
+}
+
+proc repair_patch_setup {free_cells registers extra routed} {
+  set free [dict create]
+  foreach inst $free_cells {
+    dict set free $inst 1
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $free $inst]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set start [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {![dict exists $free [$iterm getInst]]} {
+        set start 1
+        break
+      }
+    }
+    if {$start} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set clock_pins {}
+  foreach inst [concat $free_cells $registers] {
+    if {[is_flop $inst]} {
+      lappend clock_pins [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  set_clock_uncertainty -setup [expr {[sdc_setup_uncertainty] + $extra}] $clock_pins
+  if {$routed} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  } else {
+    repair_design
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+  }
+  unset_clock_uncertainty -setup $clock_pins
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}

@@ -3,6 +3,8 @@ set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/common.tcl
 
 # INPUTS
+set report_file $::env(REPORTS_DIR)/eco_rate.rpt
+set except_file $::env(REPORTS_DIR)/eco_rate_except.txt
 set inputs [list $::env(ECO_ODB) $::env(DMR_SDC) $::env(ECO_BASE_NETLIST) $::env(ECO_PATCHED_NETLIST)]
 foreach corner $::env(CORNERS) {
   lappend inputs $::env(ECO_[string toupper $corner]_SPEF)
@@ -820,13 +822,13 @@ proc changed_nets {} {
 }
 
 # TIMING REPAIR
-# Only the patch is repaired. Setup repair runs with every start cell, and every net with a
-# pin on one, held by dont_touch: the resizer stops with RSZ-3006 on a free net that has a
-# held load. A patch endpoint under the hold target at the fast corner gets a buffer in front
-# of its pin. The target is the hold margin of the flow's global route, which leaves room for
-# the difference between placement estimates and routed wires. Each round is legalized and
-# timed again.
-set setup_margin 10.0 ;# ps
+# Only the patch is repaired. Setup is repaired to a margin that covers the difference
+# between placement estimates and routed wires: on the first routed result the patch's worst
+# path came out 13.4 ps under its estimate. A patch endpoint under the hold target at the
+# fast corner gets a buffer in front of its pin, the target being the hold margin of the
+# flow's global route. Each round is legalized and timed again.
+set setup_target 25.0 ;# ps
+set setup_margin 10.0 ;# ps, left to a path that takes a hold buffer
 set hold_target 7.0 ;# ps
 set hold_index 0
 set changed_registers {}
@@ -840,38 +842,9 @@ report_corners "after edits"
 lassign [report_patch "after edits" $new_cells $changed_registers] setup hold
 for {set round 1} {$round <= 4} {incr round} {
   set misses [hold_misses $new_cells $changed_registers $hold_target]
-  if {$setup >= $setup_margin && [llength $misses] == 0} break
-  if {$setup < $setup_margin} {
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
-    }
-    set held_nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set start [expr {[llength [$net getBTerms]] > 0}]
-      foreach iterm [$net getITerms] {
-        if {[dict exists $start_cells [[$iterm getInst] getName]]} {
-          set start 1
-          break
-        }
-      }
-      if {$start} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-      }
-    }
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-    foreach inst $held {
-      $inst setDoNotTouch 0
-    }
-    foreach net $held_nets {
-      $net setDoNotTouch 0
-    }
+  if {$setup >= $setup_target && [llength $misses] == 0} break
+  if {$setup < $setup_target} {
+    repair_patch_setup $new_cells $changed_registers $setup_target 0
     set new_cells {}
     foreach inst [$block getInsts] {
       if {![dict exists $start_cells [$inst getName]]} {
@@ -886,9 +859,57 @@ for {set round 1} {$round <= 4} {incr round} {
   lassign [report_patch "after repair round $round" $new_cells $changed_registers] setup hold
 }
 report_corners "after repair"
-if {$hold < $hold_target || $setup < 0} {
+if {$hold < $hold_target || $setup < $setup_target} {
   utl::warn FLW 209 [format "the patch leaves the edit with %.1f ps of setup and %.1f ps of hold slack" $setup $hold]
 }
+
+# PIN ACCESS
+# A routed net with a shape on M1 or M2 over a new cell can block the cell's pin access. With
+# such nets held, the first pass of the ECO route left shorts on M2 at new pins, and the
+# windows that later passes opened around them took in clock nets whose new routes the
+# checker then flagged. These nets lose their wires here and are routed with the patch.
+# Clock nets stay as they are, since their routes set the tree's arrivals.
+source $::env(DMR_ROOT)/flow/eco_wires.tcl
+set access_bin [expr {2 * $dbu}]
+set access_cells [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $access_bin}]} {$x <= [$box xMax] / $access_bin} {incr x} {
+    for {set y [expr {[$box yMin] / $access_bin}]} {$y <= [$box yMax] / $access_bin} {incr y} {
+      dict lappend access_cells $x,$y $cell
+    }
+  }
+}
+
+proc over_new_cell {net} {
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign [shape_extent $shape] left bottom right top layers
+    if {"M1" ni $layers && "M2" ni $layers} continue
+    for {set x [expr {$left / $::access_bin}]} {$x <= $right / $::access_bin} {incr x} {
+      for {set y [expr {$bottom / $::access_bin}]} {$y <= $top / $::access_bin} {incr y} {
+        if {![dict exists $::access_cells $x,$y]} continue
+        foreach cell [dict get $::access_cells $x,$y] {
+          lassign $cell cell_left cell_bottom cell_right cell_top
+          if {$left < $cell_right && $right > $cell_left && $bottom < $cell_top && $top > $cell_bottom} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set access_freed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+  if {[over_new_cell $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr access_freed
+  }
+}
+utl::info FLW 218 "$access_freed routed nets over new cells lost their detailed wires"
 
 # GLOBAL ROUTE
 set removed [remove_changed_wires $routed_before]
@@ -916,7 +937,7 @@ foreach inst [$block getInsts] {
 }
 lassign [trace_chains] lengths_after parity_after
 
-set report [open $::env(REPORTS_DIR)/eco_rate.rpt w]
+set report [open $report_file w]
 puts $report "netlist difference: $eco_summary"
 puts $report [format "cells added %d, cells removed %d, cells resized %d, nets changed %d" \
   [llength $added] [expr {[dict size $start_cells] - ([llength [$block getInsts]] - [llength $added])}] \
@@ -929,12 +950,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [expr {[lindex $parity_before $chain] ? "yes" : "no"}] [expr {[lindex $parity_after $chain] ? "yes" : "no"}]]
 }
 close $report
-puts [exec cat $::env(REPORTS_DIR)/eco_rate.rpt]
 
 # FROZEN EXCEPTIONS
 # Names that the sign-off's frozen comparison will report: start cells that are gone, and
 # flops that are new to the clock tree.
-set handle [open $::env(REPORTS_DIR)/eco_rate_except.txt w]
+set handle [open $except_file w]
 foreach name [lsort $swept] {
   puts $handle "removed $name"
 }

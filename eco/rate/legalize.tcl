@@ -22,8 +22,11 @@ foreach inst [$block getInsts] {
 if {$found != [dict size $movable]} {
   error "legalize: [dict size $movable] cells to place, $found found"
 }
-# New scan flops keep the flow's site of padding on each side for pin access on M2.
+# Every new cell keeps a free site on each side, as the flow's scan flops do, so that its pin
+# access on M2 stays clear of the held wires of its neighbours. Without it the first pass of
+# the ECO route left shorts on M2 at new pins.
 set_placement_padding -masters SDFH* -left 1 -right 1
+set_placement_padding -instances [get_cells [dict keys $movable]] -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

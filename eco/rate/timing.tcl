@@ -56,9 +56,11 @@ set_propagated_clock [all_clocks]
 read_corners $extracted
 
 # TARGETS
-# The patch keeps a hold margin at the fast corner. Every other endpoint must not be under
-# zero at any corner, since it kept the base's own slack where the ECO did not reach it.
-set setup_margin 10.0 ;# ps, for a repair
+# The patch keeps a hold margin at the fast corner. Every endpoint must meet setup and hold
+# at every corner. A setup repair of the patch aims at setup_extra over zero, since the
+# changed nets are timed on placement estimates until they are routed again.
+set setup_margin 10.0 ;# ps, left to a path that takes a hold buffer
+set setup_extra 15.0 ;# ps
 set patch_hold_target 5.0 ;# ps
 set base_hold_target 0.0 ;# ps
 set report [open $::env(REPORTS_DIR)/eco_rate_timing.rpt a]
@@ -79,13 +81,22 @@ if {$step eq "timing"} {
       }
     }
   }
+  set patch_pins [dict create]
+  foreach pin [patch_endpoints $patch_cells $patch_registers] {
+    dict set patch_pins [get_full_name $pin] 1
+  }
   set setup_misses 0
   foreach corner $::env(CORNERS) {
     foreach path_end [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1] {
-      utl::warn FLW 211 [format "%s misses setup by %.1f ps at the %s corner" [get_full_name [$path_end pin]] \
-        [expr {-[sta::time_sta_ui [$path_end slack]]}] $corner]
-      incr setup_misses
+      set pin [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      utl::warn FLW 211 [format "%s misses setup by %.1f ps at the %s corner" $pin [expr {-$slack}] $corner]
+      if {[dict exists $patch_pins $pin]} {
+        dict set repairs $pin [list setup $slack]
+      } else {
+        incr setup_misses
+      }
     }
   }
   set line [format "routed, round %s: %d pins over the slew limit, %d over the capacitance limit" $round \
@@ -97,13 +108,13 @@ if {$step eq "timing"} {
   }
   if {$setup_misses > 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     close $report
-    error "ECO: the routed result misses setup, slew or capacitance limits, which the repair step does not mend"
+    error "ECO: the routed result misses setup outside the patch, or slew or capacitance limits, which the repair step does not mend"
   }
   if {[dict size $repairs] > 0} {
     set handle [open $repair_file w]
     dict for {pin record} $repairs {
       puts $handle [list $pin {*}$record]
-      puts $report [format "round %s: %s has %.1f ps of hold slack" $round $pin [lindex $record 1]]
+      puts $report [format "round %s: %s has %.1f ps of %s slack" $round $pin [lindex $record 1] [lindex $record 0]]
     }
     close $handle
     utl::info FLW 212 "ECO: [dict size $repairs] endpoints to repair, listed in $repair_file"
@@ -116,30 +127,59 @@ if {$step eq "timing"} {
 }
 
 # REPAIR
-# Hold buffers go in front of each listed pin. Only the new buffers are legalized, and the
-# cells that the route has placed stay where they are.
+# A setup miss of the patch sends the patch to the resizer, and hold buffers go in front of
+# each pin under its hold target. Only new and resized cells are legalized, and every other
+# cell stays where the route left it.
+set setup_repair 0
 set misses {}
 set handle [open $repair_file]
 foreach line [split [string trim [read $handle]] \n] {
   lassign $line pin kind slack
-  lappend misses $pin $slack
+  if {$kind eq "setup"} {
+    set setup_repair 1
+  } else {
+    lappend misses $pin $slack
+  }
 }
 close $handle
 remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set patch_names [dict create]
+foreach inst $patch_cells {
+  dict set patch_names [$inst getName] 1
+}
 set routed_before [routed_nets]
 global_route -start_incremental
 est::set_parasitics_src placement
 
-set hold_index 0
-set buffers [insert_hold_buffers $misses eco_rate_repair${round} $setup_margin]
-if {[llength $buffers] == 0} {
-  close $report
-  error "ECO: round $round found [expr {[llength $misses] / 2}] hold misses and could buffer none"
+if {$setup_repair} {
+  repair_patch_setup $patch_cells $patch_registers $setup_extra 1
 }
-legalize $buffers
+set hold_index 0
+insert_hold_buffers $misses eco_rate_repair${round} $setup_margin
+set changed_cells {}
+set patch_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [expr {![dict exists $masters $name]}]
+  if {$new || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  }
+  if {$new || [dict exists $patch_names $name]} {
+    lappend patch_cells $inst
+  }
+}
+if {[llength $changed_cells] == 0} {
+  close $report
+  error "ECO: round $round changed no cell for its repair list"
+}
+legalize $changed_cells
 
 set changed [dict create]
-foreach inst $buffers {
+foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       dict set changed [$iterm getNet] 1
@@ -148,12 +188,11 @@ foreach inst $buffers {
 }
 time_with_estimates "repair round $round" $extracted [dict keys $changed]
 report_corners "repair round $round, placement estimates for changed nets"
-set patch_cells [concat $patch_cells $buffers]
 report_patch "repair round $round" $patch_cells $patch_registers
 foreach line $timing_lines {
   puts $report $line
 }
-puts $report "round $round: [llength $buffers] hold buffers"
+puts $report "round $round: [llength $changed_cells] new or resized cells"
 close $report
 
 # GLOBAL ROUTE
