@@ -7,6 +7,7 @@ PINS_DB ?= $(CHECK_RESULTS)/6_final.odb
 CLOCK_DB ?= $(CHECK_RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= SS FF
 VT_DB ?= $(CHECK_RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 FOURSTATE_FILES ?=
@@ -39,7 +40,7 @@ check-clock:
 	@$(if $(CLOCK_SPEF),$(call check_input,$(CLOCK_SPEF),CLOCK_SPEF))
 	@failed=0; \
 	for mode in $(CLOCK_MODES); do \
-	  for corner in SS FF; do \
+	  for corner in $(CLOCK_CORNERS); do \
 	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/dmr_$$mode.sdc CLOCK_CORNER=$$corner \
 	      $(CHECK_OPENROAD) scripts/check_clock.tcl || failed=1; \
 	  done; \
@@ -81,3 +82,27 @@ check-views:
 	  VIEWS_CORNER=$$corner VIEWS_LIB=$${view#*:} $(CHECK_STA) scripts/check_views.tcl || failed=1; \
 	done; \
 	exit $$failed
+
+# FIGURES FOR THE INTEGRATION NOTES
+# Worst port slack by group and the scan_enable slack, in each mode at each corner, on the
+# final database with the sign-off's extraction of that corner, and the port arcs and clk
+# capacitance of the models. Written to $(PORT_FIGURES).
+PORTS_DB ?= $(CHECK_RESULTS)/6_final.odb
+PORTS_SPEF_DIR ?= build/signoff/dmr/parasitics
+PORT_FIGURES ?= build/port-figures.txt
+.PHONY: port-figures
+port-figures:
+	@$(call check_input,$(PORTS_DB),PORTS_DB)
+	@for corner in SS TT FF; do $(call check_input,$(PORTS_SPEF_DIR)/$$corner.spef,PORTS_SPEF_DIR); done
+	@$(call check_input,$(PAIR_LIB_SLOW),PAIR_LIB_SLOW)
+	@mkdir -p $(dir $(PORT_FIGURES)); rm -f $(PORT_FIGURES) $(PORT_FIGURES).*; failed=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    PORTS_DB=$(PORTS_DB) PORTS_SPEF=$(PORTS_SPEF_DIR)/$$corner.spef PORTS_SDC=constraints/dmr_$$mode.sdc \
+	      PORTS_CORNER=$$corner $(CHECK_OPENROAD) scripts/port_slack.tcl > $(PORT_FIGURES).$$mode.$$corner 2>&1 \
+	      || { echo "port-figures: $$mode $$corner failed, see $(PORT_FIGURES).$$mode.$$corner"; failed=1; }; \
+	    grep -E '^(port|enable)_slack ' $(PORT_FIGURES).$$mode.$$corner >> $(PORT_FIGURES); \
+	  done; \
+	done; \
+	$(or $(PYTHON_EXE),python3) scripts/model_arcs.py $(PAIR_LIB_SLOW) $(VIEWS_LIB_TT) $(PAIR_LIB_FAST) >> $(PORT_FIGURES) || failed=1; \
+	cat $(PORT_FIGURES); exit $$failed
