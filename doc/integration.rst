@@ -336,13 +336,20 @@ itself lives in ``eco/rate``, and ``make rate-eco`` applies it.
 - New registers are scan flops. Each takes the nearest leaf net of its own branch of the
   clock tree, and joins the scan chains in pairs between two flops of the same leaf, so
   that no chain changes its parity.
-- Only the patch is repaired. Setup repair runs with every start cell held, and a patch
-  endpoint under the hold target at FF gets a buffer in front of its pin.
+- New cells keep a free site on each side, and every routed net with a shape on M1 or M2
+  over a new cell loses its wires in the edit and is routed with the patch, so that the
+  held wires do not block the new pins. Clock nets keep their wires.
+- Only the patch is repaired. Setup repair runs with every start cell held and aims at
+  +25 ps on placement estimates, and a patch endpoint under the hold target at FF gets a
+  buffer in front of its pin.
 - The route (``flow/eco_route.tcl``) runs in a process with no timer or parasitics. It routes
   the open nets with every other net held, checks tiles around every changed net with the
   router's checker, and frees the held nets in a window around each new marker for the
-  next pass. The timing step (``eco/rate/timing.tcl``) then extracts the routed result, and
-  a repair that adds cells routes again the same way.
+  next pass. A checker marker, which the router has already passed, has its nets routed
+  from scratch in the next pass. One that the router then draws again in the same place
+  ends the passes, is listed in the route's summary, and is left to sign-off's routing
+  check. The timing step (``eco/rate/timing.tcl``) then extracts the routed result, and a
+  repair that adds or resizes cells routes again the same way.
 - The variant then finishes as the base does, and ``signoff/dmr_rate.toml`` signs it off
   with the same limits, the base's final database as its frozen start and the ECO's own
   goals.

@@ -79,12 +79,18 @@ def placed_cells(path):
     if not section:
         fail(f"no COMPONENTS section in {path}")
     cells = {}
-    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                                 section.group(2), re.M):
-        cells[name] = (int(x), int(y))
+    for name, master, x, y in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+            section.group(2), re.M):
+        cells[name] = (master, int(x), int(y))
     if len(cells) != int(section.group(1)):
         fail(f"read {len(cells)} placed cells of {section.group(1)} in {path}")
     return cells
+
+
+# Fill, decap and tap cells are laid anew around every change, under new names, and are
+# not the ECO's logic.
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 
 
 def main():
@@ -95,7 +101,8 @@ def main():
     added = []
     if len(sys.argv) == 6:
         start = placed_cells(sys.argv[5])
-        added = [place for name, place in placed_cells(def_path).items() if name not in start]
+        added = [(x, y) for name, (master, x, y) in placed_cells(def_path).items()
+                 if name not in start and not master.startswith(PHYSICAL_ONLY)]
         if not added:
             fail(f"no cell of {def_path} is new against {sys.argv[5]}")
     sizes = macro_sizes(lef_dir, {master for _, master, *_ in srams})
