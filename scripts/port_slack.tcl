@@ -12,16 +12,20 @@ set corner $::env(PORTS_CORNER)
 set sdc $::env(PORTS_SDC)
 set mode [regsub {^dmr_} [file rootname [file tail $sdc]] {}]
 
+# The parasitics come before the SDC, since the port budgets are set against the mean clock
+# arrival at the port registers, which the SDC computes as it is read.
 read_db $::env(PORTS_DB)
 read_corner_libs $corner
+read_spef $::env(PORTS_SPEF)
+report_parasitic_annotation
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(PORTS_SPEF)
-report_parasitic_annotation
 
+# The worst slack of the paths, with its start and end
 proc worst {paths} {
   set worst ""
+  set where ""
   foreach path_end $paths {
     set slack [sta::time_sta_ui [$path_end slack]]
     if {![string is double -strict $slack]} {
@@ -29,12 +33,15 @@ proc worst {paths} {
     }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
+      set path [$path_end path]
+      set points [$path pins]
+      set where "[get_full_name [lindex $points end]] to [get_full_name [$path_end pin]]"
     }
   }
   if {$worst eq ""} {
     error "port_slack: no path"
   }
-  return $worst
+  return [list $worst $where]
 }
 
 # Input groups are timed from their ports, output groups to them.
@@ -59,8 +66,9 @@ foreach {group direction patterns} $groups {
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint]
-    puts [format "port_slack %s %s %s %s %.1f %d" $mode $corner $group $check \
-      [worst $paths] [llength $paths]]
+    lassign [worst $paths] slack where
+    puts [format "port_slack %s %s %s %s %.1f %d %s" $mode $corner $group $check $slack \
+      [llength $paths] $where]
   }
 }
 
@@ -82,8 +90,9 @@ if {$mode eq "shift"} {
     foreach {check delay} {setup max hold min} {
       set paths [find_timing_paths -from [get_ports scan_enable] -to $pins -path_delay $delay \
         -group_path_count 1000000 -endpoint_path_count 1]
-      puts [format "enable_slack %s %s %s %s %.1f %d" $mode $corner $kind $check \
-        [worst $paths] [llength $pins]]
+      lassign [worst $paths] slack where
+      puts [format "enable_slack %s %s %s %s %.1f %d %s" $mode $corner $kind $check $slack \
+        [llength $pins] $where]
     }
   }
 }
