@@ -69,7 +69,7 @@ RELEASE_1_1_MD5 = 19925d469a790eefbd3668c58710a36e
 BASE_FINAL = build/flow/results/asap7/dmr/eco/6_final.odb
 RATE_FINAL = build/flow/results/asap7/dmr/rate_eco
 RATE_HANDOFF = VIEWS_RESULTS=$(RATE_FINAL) CHECK_RESULTS=$(RATE_FINAL) FLOORPLAN_DB=$(abspath $(RATE_FINAL))/6_final.odb \
-	SCAN_STATED=doc/interface.rst FOURSTATE_TB=$(RATE_TB) FOURSTATE_FILES="$(RATE_RTL)"
+	SCAN_STATED=doc/interface.rst FOURSTATE_TB=$(RATE_DIR)/tb/fourstate_tb.sv FOURSTATE_FILES="$(RATE_RTL)"
 
 signoff:
 	$(MAKE) -f flow.mk synth floorplan place cts route final
