@@ -313,9 +313,10 @@ survived it.
        nets and frees held nets in a window around each remaining violation, and falls back
        to a whole-design route in a process of its own. The size goals are set from the patch
        and the route method before the release run.
-     - ECO run record (method, passes, time and peak memory of every route); ``make signoff``
-       on a 48 GB machine without swap
-     - open
+     - release run of 6bd2f3f on a 48 GB machine without swap: the base's ECO route one pass,
+       11.1 min, 15.1 GB; the functional ECO's route two passes, 28.0 min, 15.3 GB (run
+       record *Release run of 6bd2f3f*)
+     - pass
    * - E2
      - Release 1.2 review. The framing case sends an own opcode-6 header 0xEC012345 and then a
        SWAP. With lambda in header bits [5:0] that activates lambda = 5 for four jobs, and 4
@@ -323,8 +324,9 @@ survived it.
      - medium
      - lambda sits in header bits [24:19], which are 0 in every opcode-6 header of release
        1.1's cases.
-     - the twelve runs of release 1.1 on the patched RTL and its netlists
-     - open
+     - the twelve runs of release 1.1 on the patched RTL and its netlists: sign-off of
+       ``dmr_rate`` in the release run of 6bd2f3f (bench and gate-level simulation)
+     - pass
    * - E3
      - Release 1.2 review. The interface states that chains 0, 2 and 5 hold 3,070 flops and
        pass the bit unchanged and the others 3,071 and invert. An odd number of new flops on a
@@ -333,5 +335,7 @@ survived it.
      - low
      - New flops go into the chains in even numbers where the chains allow, and the interface
        and integration notes restate every chain's length and parity from the ECO's layout.
-     - scan shift simulation through every chain on the ECO's layout
-     - open
+     - scan shift simulation through every chain on the ECO's layout, and check-scan against
+       the chain table of *dmr interface*, section Ports: chains 0 and 1 hold 3,082 and 3,137
+       flops and keep their parity (release run of 6bd2f3f)
+     - pass

@@ -15,9 +15,12 @@ clean checkout. It took the RTL through the flow to GDS and both rounds of the E
 wrote the views, and ran the whole ``signoff`` run and all own checks on the result.
 Sign-off gave ``SIGNOFF PASS``, all own checks passed, and ``signoff run --release`` on the
 same build passed as well. Release 1.0 (commit b097902, run
-record *Release 1.0*) was signed off the same way and stays buildable. The table of figures
-at the end comes from release 1.1; where a section's figures are still release 1.0's, it
-says so. Pin and strap positions stand in the tables of their sections and the measured
+record *Release 1.0*) was signed off the same way and stays buildable. Release 1.2, the rate
+term as a functional ECO on release 1.1's layout (section Release 1.2 ECO), was built and
+signed off in the release run of 6bd2f3f, but that run's ``make signoff`` failed on the call of
+one own check, so release 1.2 is not released yet. The table of figures at the end gives
+release 1.1 and release 1.2's layout side by side; the port tables and the scan tables come
+from release 1.2's layout; where a section's figures are still release 1.0's, it says so. Pin and strap positions stand in the tables of their sections and the measured
 figures in the tables at the end, so that a later run can replace them row by row.
 
 Placement
@@ -225,7 +228,9 @@ inverted. The pattern generator takes the polarity of each flop from the netlist
 - The flow gives its paths four cycles of the functional clock, which is no looser than one
   cycle of the shift clock. Sign-off and ``dmr_shift.sdc`` time them in the mode ``shift``.
 
-Worst slack of the ``scan_enable`` paths in the mode ``shift``, from sign-off of release 1.0:
+Worst slack of the ``scan_enable`` paths in the mode ``shift``, on release 1.2's layout with
+sign-off's extraction of each corner (``make port-figures``, run record *Release run of
+6bd2f3f*):
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +240,14 @@ Worst slack of the ``scan_enable`` paths in the mode ``shift``, from sign-off of
      - SS, setup and hold (ps)
      - TT, setup and hold (ps)
      - FF, setup and hold (ps)
-   * - SE pins of the scan flops (24,565)
-     - +2,226.8, +93.5
-     - +2,609.6, +73.0
-     - +2,790.5, +60.6
-   * - test enables of the clock gates (4,341)
-     - +2,052.6, +280.8
-     - +2,292.9, +200.6
-     - +2,425.9, +148.8
+   * - SE pins of the scan flops (24,643)
+     - +2,395.3, +18.0
+     - +2,676.4, +8.0
+     - +2,814.3, +6.0
+   * - SE pins of the clock gates (449)
+     - +2,492.8, +318.8
+     - +2,703.4, +242.6
+     - +2,826.3, +195.8
 
 During a shift the east outputs, ``result_valid`` and ``result_data`` carry chain contents. The
 east neighbour shifts at the same time, and mode decision must ignore the result stream until
@@ -357,73 +362,99 @@ itself lives in ``eco/rate``, and ``make rate-eco`` applies it.
 Figures
 =======
 
-Every row of this table comes from release 1.1 (commit 90625d5, run record *Release run of
-90625d5*). "Sign-off" is its whole ``signoff`` run, and the other checks are the project's
-scripts, run on the ECO stage's final database or on the views made from it.
+The first column comes from release 1.1 (commit 90625d5, run record *Release run of
+90625d5*), the second from release 1.2's layout in the release run of 6bd2f3f (run record
+*Release run of 6bd2f3f*), whose ``make signoff`` failed on the call of one own check (section
+Open items). "Sign-off" is each run's whole ``signoff`` run, and the other checks are the
+project's scripts, run on the final database or on the views made from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 28 26 26 20
 
    * - figure
-     - value
+     - release 1.1
+     - release 1.2
      - check
    * - setup slack in the mode ``func``, SS
      - +12.4 ps
+     - +10.9 ps
      - sign-off
    * - hold slack, both modes
      - +1.6 ps at FF, +7.0 ps at TT, +11.6 ps at SS
+     - +1.5 ps at FF, +7.1 ps at TT, +11.7 ps at SS
      - sign-off
    * - mean clock arrival at the port registers
      - 280.3 ps at SS, 222.6 ps at TT, 191.9 ps at FF
+     - 280.6 ps at SS, 222.9 ps at TT, 192.1 ps at FF
      - sign-off
    * - largest distance of a port register clock from the mean
      - 33.1 ps (limit 47.15 ps)
+     - 26.3 ps at SS in ``func`` (limit 47.15 ps); 32.8 ps in ``shift``, where every
+       register counts (limit 200 ps)
      - sign-off
    * - latest clock arrival (insertion delay)
      - 336.3 ps at SS, 233.0 ps at FF (limit 350 ps)
+     - 336.3 ps at SS, 268.6 ps at TT, 233.1 ps at FF (limit 350 ps)
      - check-clock, with the flow's SPEF
    * - clock skew over all register and SRAM clock pins
      - 66.9 ps at SS, 50.2 ps at FF (limit 80 ps)
+     - 67.4 ps at SS, 55.4 ps at TT, 50.1 ps at FF (limit 80 ps)
      - check-clock, with the flow's SPEF
    * - clock slew at the register clock pins, TT
+     - 44.1 ps (limit 60 ps)
      - 44.1 ps (limit 60 ps)
      - sign-off
    * - abutted pair, 176 chained paths
      - setup slack +396.6 ps at SS, hold slack +82.7 ps at FF
+     - setup slack +394.1 ps at SS, hold slack +82.7 ps at FF
      - check-pair
    * - models against the macro's timing, 870 port figures a corner
+     - within 0.2 ps at SS, TT and FF (limit 10 ps)
      - within 0.2 ps at SS, TT and FF (limit 10 ps)
      - check-views
    * - west and east pin pairs
      - 176 matched, no fault, on the final database
+     - 176 matched, no fault, on the final database and on the LEF abstract
      - check-pins
    * - abstract over M1 to M4
+     - passed
      - passed
      - check_abstract
    * - scan chains
      - 8 chains traced, no flop off a chain; shift simulation passed
+     - 8 chains traced to the stated lengths and parities, no flop off a chain; shift
+       simulation passed
      - check-scan
+   * - four-state reset and X check
+     - passed
+     - passed when run by hand on the release run's build with the four-state bench
+     - check-fourstate
    * - static IR drop (estimate)
+     - 0.45% (3.12 mV), limit 3%
      - 0.45% (3.12 mV), limit 3%
      - sign-off
    * - power on the workload run, TT, 943 ps (estimate)
-     - 71.36 mW, of it 19.88 mW in the SRAMs and 12.08 mW in the clock (release 1.0: 96.45,
-       33.97 and 22.80 mW)
+     - 71.36 mW, of it 19.88 mW in the SRAMs and 12.08 mW in the clock
+     - 71.51 mW, of it 19.88 mW in the SRAMs and 12.11 mW in the clock
      - sign-off
+   * - ``clk`` pin capacitance of the models
+     - not read
+     - 10.51 fF at SS, 10.70 fF at TT, 11.00 fF at FF
+     - ``make port-figures``
    * - routing, DRC, LVS
      - clean, with DRC on the 103 of 512 windows that sign-off samples and LVS on metal and
        vias only
+     - the same
      - sign-off
 
-``make signoff`` ran the clock check at SS and FF in both modes, and the pin check on the
-final database; both modes give the same clock figures. The clock check at TT, the pin check
-on the abstract and the ``clk`` pin capacitance of the models were not read for release 1.1.
-The port tables below are release 1.0's and were not measured again for release 1.1; its
-port registers' clock lies 10.8 ps later at SS than release 1.0's (280.3 against 269.5 ps),
-so its clock-to-output arcs move later and its setup arcs earlier by about that much.
+Release 1.2's clock check at TT, the pin check on its abstract, the port tables and the
+``clk`` capacitance were run on the build of the release run of 6bd2f3f after its
+``make signoff`` had ended (``make check-clock CLOCK_CORNERS=TT``, ``make check-pins`` with
+the abstract, ``make port-figures``). Both modes give the same clock figures.
 
-Worst port slack in the mode ``func``, by port group, from sign-off of release 1.0:
+Worst port slack in the mode ``func``, by port group, on release 1.2's layout with sign-off's
+extraction of each corner (``make port-figures``, run record *Release run of 6bd2f3f*):
 
 .. list-table::
    :header-rows: 1
@@ -433,32 +464,36 @@ Worst port slack in the mode ``func``, by port group, from sign-off of release 1
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``west_*``
-     - 259.5
-     - 4.0
+     - 294.8
+     - 1.5
    * - ``east_*``
-     - 260.4
-     - 76.7
+     - 291.9
+     - 46.8
    * - ``result_ready``
-     - 106.4
-     - 25.2
+     - 70.7
+     - 24.6
    * - ``rst``
-     - 326.3
-     - 12.5
+     - 347.8
+     - 7.1
    * - ``scan_in``
-     - 206.8
-     - 7.0
+     - 237.5
+     - 5.4
    * - ``result_valid``, ``result_data``
-     - 247.4
-     - 52.0
+     - 283.2
+     - 45.6
    * - ``scan_out``
-     - 152.7
-     - 77.0
+     - 169.5
+     - 77.4
 
 Setup is worst at SS and hold at FF for every group. The mode ``shift`` gives the same hold
-slack on these ports.
+slack on these ports. The worst hold of the macro, +1.5 ps at FF, is the path from
+``west_fill_data[42]`` into its pass-through register, against the budget of section Port
+budgets; the chained paths of an abutted pair are timed by the pair check (table of figures).
 
-Port arcs of the models, from the ``clk`` pin, at 3 fF on the east outputs and 10 fF on the
-south outputs:
+Port arcs of the models of release 1.2's layout, from the ``clk`` pin, at 3 fF on the east
+outputs and 10 fF on the south outputs (``make port-figures``, run record *Release run of
+6bd2f3f*). Each value is the worst of its group: the largest setup and hold constraint of the
+inputs, and the latest late and the earliest early clock-to-output delay of the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -469,38 +504,43 @@ south outputs:
      - TT (ps)
      - FF (ps)
    * - ``west_*``, setup and hold
-     - 11.1, 194.7
-     - -17.9, 159.0
-     - -35.8, 143.7
+     - -29.6, 228.0
+     - -44.9, 181.9
+     - -53.1, 158.9
    * - ``rst``, ``result_ready``, setup and hold
-     - 51.7, 188.1
-     - 17.0, 158.9
-     - 3.8, 140.5
+     - 82.6, 216.9
+     - 46.4, 175.6
+     - 28.0, 154.3
    * - ``scan_in``, setup and hold
-     - -37.1, 204.6
-     - -28.0, 163.5
-     - -25.7, 145.2
+     - -77.7, 219.3
+     - -62.3, 175.5
+     - -57.3, 155.4
    * - ``east_*``, latest and earliest output
-     - 575.8, 410.8
-     - 425.8, 318.4
-     - 340.9, 264.4
+     - 555.0, 381.8
+     - 410.6, 292.5
+     - 329.6, 242.0
    * - ``result_valid``, ``result_data``, latest and earliest output
-     - 497.7, 369.9
-     - 368.0, 286.0
-     - 296.7, 238.4
+     - 472.8, 376.0
+     - 354.1, 289.2
+     - 288.3, 240.7
    * - ``scan_out``, latest and earliest output
-     - 587.8, 420.1
-     - 457.4, 321.2
-     - 384.3, 264.8
+     - 581.1, 434.6
+     - 453.1, 332.7
+     - 382.4, 274.2
 
-Each value is the worst of its group, from the views of release 1.0. ``scan_enable`` has
-no arc in the models.
+The ``clk`` pin of the models has 10.51 fF at SS, 10.70 fF at TT and 11.00 fF at FF.
+``scan_enable`` has no arc in the models.
 
 Open items
 ==========
 
 Sign-off of release 1.1 leaves no check open, and all own checks passed, so nothing is open at
-sign-off. One margin is thin, and the table gives it with its effect on the chip.
+sign-off. Sign-off of release 1.2's layout in the release run of 6bd2f3f left no check open
+either, but that run's ``make signoff`` exited 1: it gave check-fourstate release 1.2's main
+bench in place of its four-state bench, and the check could not start. Run by hand on the same
+build with the four-state bench, it passed; commit b27f927 mends the call, and release 1.2
+waits for a release run of it. One margin is thin, and the table gives it with its effect on
+the chip.
 
 .. list-table::
    :header-rows: 1
@@ -511,11 +551,13 @@ sign-off. One margin is thin, and the table gives it with its effect on the chip
      - limit
      - effect on the chip
    * - hold at FF
-     - +1.6 ps (sign-off), after two hold buffers of the ECO stage on links between bank
-       registers of the lanes
+     - release 1.1: +1.6 ps (sign-off), after two hold buffers of the ECO stage on links
+       between bank registers of the lanes. Release 1.2: +1.5 ps, from
+       ``west_fill_data[42]`` into its pass-through register against the west hold budget
      - 0 ps
-     - The paths are internal, so the port arcs stand. The macro has little hold margin at
-       FF of its own.
+     - In release 1.1 the paths are internal, so the port arcs stand. In release 1.2 the
+       worst is a west input against its budget; within a row the chained paths hold by
+       +82.7 ps (pair check). The macro has little hold margin at FF of its own.
 
 Release 1.0's thin margins are gone in release 1.1: the worst slew at FF is 28.2 ps under the
 limit (release 1.0: 0.5 ps), and the clock skew at SS is 66.9 ps with no clock swap by the ECO

@@ -290,3 +290,15 @@ It is listed in the route's summary and left to the sign-off's routing check, wh
 the finished layout. The reference is checked once for each tile, not in every pass. On the
 development build this would have ended the route after two passes. The ECO's size goals
 in ``signoff/dmr_rate.toml`` were set from these figures before the release run.
+
+The route of that edit then ran again with the driver of commit 6bd2f3f (18:56 to 19:25,
+beside the release run's first stages): pass 1 as above, and in pass 2 the nets of the six
+markers routed from scratch (router 42, 0), which left the same two markers in the same
+place; the route ended there after 1,694 s. Its timing step met every target in the first
+round (setup +10.9 ps at SS on the patch, hold +1.4 ps at FF), and the final database has
+the same checksum as the release run's (a5f0c7e6...). ``signoff run signoff/dmr_rate.toml``
+on it, ``--only`` the timing checks and then the logic checks, passed slack, clocks,
+electrical, corners, parasitics, sdc, constrained, exceptions, equiv, frozen, structure,
+size, placement and crossings. A whole sign-off run of it, started at 21:05 beside the
+release run, was ended by the kernel's out-of-memory killer at 21:20 (run record *Release
+run of 6bd2f3f*, section Memory); its checks that had finished had passed.

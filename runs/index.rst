@@ -412,3 +412,25 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 1 (checker)
      - 
      - *Release 1.2 on the development build*
+   * - release 1.2's functional ECO on that base, second build (variant ``rate_eco``)
+     - 6bd2f3f (route from its edit)
+     - routed in two passes, 28 min; sign-off's timing, logic and layout checks passed on it
+     - +10.9
+     - 0.00
+     - +1.5 at FF
+     - 
+     - 0 (router), 2 checker markers left to sign-off
+     - 20,018
+     - *Release 1.2 on the development build*
+   * - release run of release 1.2 (``make signoff`` from a clean checkout; variants ``eco``
+       and ``rate_eco``)
+     - 6bd2f3f
+     - SIGNOFF PASS on ``dmr`` and ``dmr_rate``; ``make signoff`` exit 1 (check-fourstate
+       called with the wrong bench); power 71.51 mW
+     - +10.9
+     - 0.00
+     - +1.5 at FF
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 20,018
+     - *Release run of 6bd2f3f*

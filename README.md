@@ -9,13 +9,34 @@ the best cost. Six SRAM macros hold the collocated vectors and the reference win
 
 <img src="runs/route.png" alt="routed dmr" width="240">
 
-The picture is the final layout of release 1.1: the SRAMs in blue on the west and east
-edges, the keep-out for the process monitor in red at the northeast corner, and the pins in
-yellow (the bus pins at mid-height on both long edges, the result, clock, reset and scan pins
-on the south edge). `make picture` draws it from the layout that is handed off.
+The picture is release 1.2's layout from the release run of 6bd2f3f: the SRAMs in blue on
+the west and east edges, the keep-out for the process monitor in red at the northeast corner,
+the pins in yellow (the bus pins at mid-height on both long edges, the result, clock, reset
+and scan pins on the south edge), and the 660 cells of release 1.2's ECO in green, each drawn
+as a 1 um square. `make picture` draws it from the layout that is handed off.
 
 Sign-off is the machine's `signoff` command, which this project needs and does not contain,
 and only its `SIGNOFF PASS` is signed off.
+
+**Release 1.2 is not released yet: its release run failed on one own check's invocation.**
+Release 1.2 adds a motion-vector rate term to the candidate score (*dmr interface*, RATE
+packet and Per-block arithmetic) as a functional ECO on release 1.1's layout: 660 cells
+added and 102 removed, 1,400 nets rerouted, every other cell, pin and clock cell where
+release 1.1 has it. Its release run (run record *Release run of 6bd2f3f*) was one
+`make signoff` of commit 6bd2f3f from a clean checkout with an empty build folder, started
+15 minutes into a session on a machine of 48 GB with no swap: release 1.1's flow and ECO
+rounds, `signoff run signoff/dmr.toml --record` on that base (its database differs from
+release 1.1's by checksum, because its ECO rounds now route in a process of their own), the
+ECO of `eco/rate`, the views, `signoff run signoff/dmr_rate.toml --record` and every own
+check on the ECO's layout, in 4 h 48 min. Both sign-offs gave `SIGNOFF PASS` (28 checks on
+the base, 29 on the ECO's layout, with power on the workload at TT of 71.51 mW against the
+goal of at most 86.8 mW, setup +10.9 ps at SS and hold +1.5 ps at FF), and every own check
+passed but check-fourstate, to which `make signoff` gave the main bench in place of the
+four-state bench; `make signoff` therefore exited 1. Run by hand on the same build with the
+four-state bench, the check passed, and `signoff run signoff/dmr_rate.toml --release` on the
+same build gave `SIGNOFF PASS` with 30 checks passed and nothing open. Commit b27f927 mends
+the call, and a release run of it is the next step. The ECO's route took two passes in 28 min,
+no process of it above 15.3 GB. Release 1.1 below stays the released design.
 
 **Release 1.1 is commit 90625d5, signed off at the requirements' targets, with power on the
 workload at TT of 71.36 mW against release 1.0's 96.45 mW.** The release run (run record
@@ -24,7 +45,8 @@ an empty build folder, started 53 minutes into a session: the flow to GDS, both 
 the views, `signoff run --record` and every own check, in 4 h 32 min. Its
 `signoff run --record` passed all 28 checks that apply, with the goal of at most 86.8 mW on
 `power_mw`, every own check passed, and `signoff run signoff/dmr.toml --release` on the same
-build then gave `SIGNOFF PASS` with 29 checks passed and nothing open.
+build then gave `SIGNOFF PASS` with 29 checks passed and nothing open. Release 1.1 stays
+buildable from its own commit.
 
 **Release 1.0 is commit b097902, signed off at the requirements' targets.** Its release run
 (run record *Release 1.0*) is one `make signoff` of commit b097902 from a clean checkout with
@@ -33,15 +55,30 @@ an empty build folder, started at the beginning of a session, in 3 h 45 min. Its
 `signoff run signoff/dmr.toml --release` on the same build then gave `SIGNOFF PASS` with 29
 checks passed and nothing open. Release 1.0 stays buildable from its own commit.
 
-**Release 1.2 is not released yet.** It adds a motion-vector rate term to the candidate score
-(*dmr interface*, RATE packet and Per-block arithmetic) as a functional ECO on the layout of
-release 1.1, and `make signoff` at this commit builds it: release 1.1's flow and ECO rounds,
-then the ECO of `eco/rate`. On the development build (run record *Release 1.2 on the
-development build*) the rebuilt base, whose ECO rounds now route in a process of their own
-with no process above 15.8 GB, gave `SIGNOFF PASS` with 29 checks. The functional ECO's
-edit met setup and hold on placement estimates, but its route stopped after six passes
-with one checker marker left, so release 1.2 has no sign-off figure
-yet. Release 1.1 stays buildable from its own commit.
+## Release 1.2 against release 1.1
+
+Release 1.2 keeps release 1.1's flow, clock, outline, pins and targets, and changes its layout
+only by the ECO of `eco/rate`: the 28 registers whose next state the rate term changes get new
+cones, 78 new flops carry lambda from the RATE packet to select and the rate term and wider
+score through select and result, and everything else stays where release 1.1 put it (sign-off's frozen check, against the base's final database).
+The base itself is release 1.1 rebuilt, except that its ECO rounds route in a process of their
+own (row E1 of the design review), so its database differs from release 1.1's by checksum and
+was signed off again in the same run.
+
+| figure | release 1.1 (90625d5) | release 1.2, release run of 6bd2f3f | run |
+|---|---|---|---|
+| power on the workload at TT | 71.36 mW | 71.51 mW (goal at most 86.8 mW) | sign-off of each release run |
+| of it: clock / SRAMs / sequential / combinational | 12.08 / 19.88 / 15.80 / 23.59 mW | 12.11 / 19.88 / 15.90 / 23.61 mW | the same |
+| setup at SS | +12.4 ps | +10.9 ps, on a patch path into `u_select.minimum_score` | the same |
+| hold at FF | +1.6 ps | +1.5 ps, on `west_fill_data[42]` into its pass-through register | the same |
+| flops / synthesised cells | 24,565 / 126,513 | 24,643 / 126,905 | the same |
+| standard cell area | 19,944 um2 | 20,018 um2 | the same |
+| ECO size (goals) | | 660 cells added (at most 700), 102 removed (at most 102), 1,400 nets rerouted (at most 2,000) | sign-off's frozen and goals checks |
+| route of the base's ECO rounds | whole design, 34.7 min, 47.1 GB with a swap file added | held nets, one pass, 11.1 min, 15.1 GB | flow logs of each release run |
+| route of the functional ECO | | held nets, two passes, 28.0 min, 15.3 GB | flow logs of the release run of 6bd2f3f |
+| clock insertion / skew at SS | 336.3 / 66.9 ps | 336.3 / 67.4 ps | check-clock of each release run |
+| clock slew at TT | 44.1 ps | 44.1 ps | sign-off of each release run |
+| SLVT share | 6.2% | 6.2% (8,176 of 131,698 cells) | check-vt of each release run |
 
 ## Release 1.1 against release 1.0
 
@@ -108,16 +145,20 @@ ECO round. Release 1.0's figures stand in its run record *Release 1.0*.
   stage*).
 - The ECO's reroute of release 1.1 covered the whole design: 34.7 min, and a peak of 47.1 GB
   on a 48.3 GB machine, for which a swap file was added during the run (it was not used).
-  The route now runs in a process of its own. On the development build of release 1.2 the
-  base's rounds routed their 47 nets in one pass with no process above 15.8 GB (run record
-  *Release 1.2 on the development build*).
+  The route now runs in processes of its own. In the release run of 6bd2f3f the base's
+  rounds routed their 47 nets in one pass (11.1 min) and release 1.2's ECO its 1,316 nets in
+  two (28.0 min), with no process of either above 15.3 GB and no swap (run record *Release
+  run of 6bd2f3f*).
+- Release 1.2's layout keeps +10.9 ps of setup at SS (a patch path into the select's minimum
+  score) and +1.5 ps of hold at FF (a west input into its pass-through register).
 - Skew passes by 13.1 ps with no clock swap.
 
 The release runs before (run records *Release run of 9d2af57*, *Release 1.0*, *Release run*)
 and the closure run have records of their own. The run table (*Runs*) has a row for each
 decisive run, and each has a record under `runs/`.
 `runs/signoff.csv` is generated: `signoff run --record` (`make signoff-base`, `make signoff-run`) writes it with
-the main figures of a whole run, here release 1.1's. There is one level, so flat timing across
+the main figures of a whole run, here those of the release run of 6bd2f3f: the rebuilt base
+(`dmr`) and release 1.2's layout (`dmr_rate`). There is one level, so flat timing across
 a hierarchy does not apply.
 
 ## Layout of the repository
@@ -159,6 +200,7 @@ Other targets:
 | `make views` | hand-off views of the final layout under `build/views/`: GDS, LEF abstract, netlist, the SDC of each mode, SPEF, and Liberty at SS, TT and FF |
 | `make own-checks` | the own checks on the final layout: pins, clock, Vt, four-state, scan, pair, views and floorplan |
 | `make picture` | the layout picture above |
+| `make port-figures` | worst port and `scan_enable` slack by group in both modes at SS, TT and FF, with sign-off's extraction (`PORTS_SPEF_DIR`), and the models' port arcs and `clk` capacitance, for *dmr integration*; `make check-clock CLOCK_CORNERS=TT` runs the clock check at other corners |
 | `make signoff-ci` | `signoff run` of lock, design, bench, mutants and coverage |
 | `make ci-place` | the CI variant of the flow, through legalised global placement |
 | `make ci-check-place`, `make ci-check-floorplan` | the placement and floorplan checks on the CI placement |
