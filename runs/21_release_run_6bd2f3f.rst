@@ -337,8 +337,8 @@ On the same build, after ``make signoff`` had ended, from the commit that carrie
   the mode ``shift`` at SS on an SE pin).
 - ``make picture`` from the ECO's layout, with the base's final DEF as the start: 660 ECO
   cells marked (``runs/route.png``).
-- ``make power-estimate`` on the ECO's layout, for the units map that ``make power-groups``
-  needs: see section Power by unit.
+- ``make power-estimate`` on the ECO's layout and ``make power-groups`` of sign-off's
+  per-instance power: section Power by unit.
 
 ``runs/signoff.csv`` is the one that the two ``--record`` runs of this build wrote.
 
@@ -360,12 +360,44 @@ Items of release 1.2
   although that check passes on this build with its own bench. A release run of b27f927 is
   needed.
 - Carried items: the port slack, port arc and ``scan_enable`` tables, the clock check at TT,
-  the pin check on the abstract and the ``clk`` capacitance come from this build; power by unit, section Power by unit.
+  the pin check on the abstract and the ``clk`` capacitance come from this build, and so
+  does power by unit (section Power by unit).
 
 Power by unit
 -------------
 
-``make power-estimate`` on the ECO's final database was started after ``make signoff`` had
-ended, for the units map that ``make power-groups`` needs to group sign-off's
-``power/instances.tsv`` by unit. At this commit it had not finished, and power by unit is
-not given yet.
+``make power-estimate`` on the ECO's final database (23:56 to 00:13, after ``make signoff``
+had ended; Verilator build 9.5 min at 3.8 GB, workload 4.7 min, power 2.6 min) wrote the
+units map, and gave 71.384 mW in all with release 1.1's workload bench, 0.17% under sign-off.
+``make power-groups`` then grouped sign-off's own ``power/instances.tsv`` of this run by that
+map. Sign-off's groups are split here by unit, and its combinational group is split into
+logic (17.445 mW) and repair and hold buffers (6.165 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - SRAM macros (with the fixed 16 mW)
+     - 19.882
+   * - clock network: clock buffers / clock gates
+     - 11.728 / 0.381
+   * - sequential: ``u_interp.u_lane1`` / ``u_interp.u_lane0`` / ``u_satd`` / ``u_fill``
+     - 4.994 / 4.307 / 1.623 / 1.500
+   * - sequential: ``u_colloc`` / ``u_command`` / ``u_result`` / ``u_select``
+     - 1.242 / 0.652 / 0.513 / 0.075
+   * - combinational logic: ``u_interp.u_lane1`` / ``u_interp.u_lane0`` / ``u_satd``
+     - 8.016 / 7.015 / 1.968
+   * - combinational logic: all other units
+     - 0.446
+   * - repair buffers: ``u_interp.u_lane1`` / ``u_interp.u_lane0`` / all others
+     - 2.712 / 1.838 / 1.541
+   * - hold buffers
+     - 0.074
+   * - total
+     - 71.506
+
+The rate term's units stay small: ``u_select`` takes 0.090 mW in all and ``u_result``
+0.559 mW, against 0.151 mW that the whole layout gained over the base. The largest clock gate
+subtree is still ``u_interp.u_lane0.g_bank_row[0].u_active_gate`` with its 19 copies,
+0.398 mW.
