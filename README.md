@@ -62,9 +62,9 @@ only by the ECO of `eco/rate`: the 28 registers whose next state the rate term c
 cones, 78 new flops carry lambda from the RATE packet to select and the rate term and wider
 score through select and result, and everything else stays where release 1.1 put it
 (sign-off's frozen check, against the base's final database). Power by unit is in the run
-record *Release run of 6bd2f3f*. The base itself is release 1.1 rebuilt, except that its ECO rounds route in a process of their
-own (row E1 of the design review), so its database differs from release 1.1's by checksum and
-was signed off again in the same run.
+record *Release run of 6bd2f3f*. The base itself is release 1.1 rebuilt, except that its ECO
+rounds route in a process of their own (row E1 of the design review), so its database differs
+from release 1.1's by checksum and was signed off again in the same run.
 
 | figure | release 1.1 (90625d5) | release 1.2, release run of 6bd2f3f | run |
 |---|---|---|---|
