@@ -434,3 +434,15 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (router), 0 (sign-off)
      - 20,018
      - *Release run of 6bd2f3f*
+   * - release run of release 1.2, second (``make signoff`` from a clean checkout; variants
+       ``eco`` and ``rate_eco``)
+     - 836178b
+     - SIGNOFF PASS on ``dmr`` and ``dmr_rate``, every own check passed, 5 h 51 min; the
+       databases of the release run of 6bd2f3f, checksum for checksum; power 71.51 mW
+     - +10.9
+     - 0.00
+     - +1.5 at FF
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 20,018
+     - *Release run of 836178b*
