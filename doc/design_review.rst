@@ -313,9 +313,10 @@ survived it.
        nets and frees held nets in a window around each remaining violation, and falls back
        to a whole-design route in a process of its own. The size goals are set from the patch
        and the route method before the release run.
-     - release run of 6bd2f3f on a 48 GB machine without swap: the base's ECO route one pass,
-       11.1 min, 15.1 GB; the functional ECO's route two passes, 28.0 min, 15.3 GB (run
-       record *Release run of 6bd2f3f*)
+     - release run of 836178b on a 48 GB machine without swap: the base's ECO route one pass,
+       11.7 min, 15.1 GB; the functional ECO's route two passes, 40.3 min, 15.4 GB (run
+       record *Release run of 836178b*; the same passes in 11.1 and 28.0 min in the release
+       run of 6bd2f3f)
      - pass
    * - E2
      - Release 1.2 review. The framing case sends an own opcode-6 header 0xEC012345 and then a
@@ -325,7 +326,7 @@ survived it.
      - lambda sits in header bits [24:19], which are 0 in every opcode-6 header of release
        1.1's cases.
      - the twelve runs of release 1.1 on the patched RTL and its netlists: sign-off of
-       ``dmr_rate`` in the release run of 6bd2f3f (bench and gate-level simulation)
+       ``dmr_rate`` in the release run of 836178b (bench and gate-level simulation)
      - pass
    * - E3
      - Release 1.2 review. The interface states that chains 0, 2 and 5 hold 3,070 flops and
@@ -337,5 +338,5 @@ survived it.
        and integration notes restate every chain's length and parity from the ECO's layout.
      - scan shift simulation through every chain on the ECO's layout, and check-scan against
        the chain table of *dmr interface*, section Ports: chains 0 and 1 hold 3,082 and 3,137
-       flops and keep their parity (release run of 6bd2f3f)
+       flops and keep their parity (release run of 836178b)
      - pass

@@ -9,19 +9,19 @@ of them on the way east. Each instance has its result stream, clock, reset and s
 south edge, which faces the mode decision of its core.
 
 What the ports do is specified in *dmr interface*, and these notes refer to its sections by
-title. The macro is signed off at the requirements' targets. Release 1.1 is commit 90625d5,
-and its release run (run record *Release run of 90625d5*) was one ``make signoff`` from a
-clean checkout. It took the RTL through the flow to GDS and both rounds of the ECO stage,
-wrote the views, and ran the whole ``signoff`` run and all own checks on the result.
+title. The macro is signed off at the requirements' targets. Release 1.2 is commit 836178b:
+the rate term as a functional ECO on release 1.1's layout (section Release 1.2 ECO). Its
+release run (run record *Release run of 836178b*) was one ``make signoff`` from a clean
+checkout. It rebuilt release 1.1's layout, signed it off again, applied the ECO, wrote the
+views of the ECO's layout, and ran the whole ``signoff`` run and all own checks on it.
 Sign-off gave ``SIGNOFF PASS``, all own checks passed, and ``signoff run --release`` on the
-same build passed as well. Release 1.0 (commit b097902, run
-record *Release 1.0*) was signed off the same way and stays buildable. Release 1.2, the rate
-term as a functional ECO on release 1.1's layout (section Release 1.2 ECO), was built and
-signed off in the release run of 6bd2f3f, but that run's ``make signoff`` failed on the call of
-one own check, so release 1.2 is not released yet. The table of figures at the end gives
-release 1.1 and release 1.2's layout side by side; the port tables and the scan tables come
-from release 1.2's layout; where a section's figures are still release 1.0's, it says so. Pin and strap positions stand in the tables of their sections and the measured
-figures in the tables at the end, so that a later run can replace them row by row.
+same build passed as well. Release 1.1 (commit 90625d5, run record *Release run of 90625d5*)
+and release 1.0 (commit b097902, run record *Release 1.0*) were signed off the same way and
+stay buildable. The table of figures at the end gives release 1.1 and release 1.2 side by
+side; the port tables and the scan tables come from release 1.2's layout; where a section's
+figures are still release 1.0's, it says so. Pin and strap positions stand in the tables of
+their sections and the measured figures in the tables at the end, so that a later run can
+replace them row by row.
 
 Placement
 =========
@@ -230,7 +230,7 @@ inverted. The pattern generator takes the polarity of each flop from the netlist
 
 Worst slack of the ``scan_enable`` paths in the mode ``shift``, on release 1.2's layout with
 sign-off's extraction of each corner (``make port-figures``, run record *Release run of
-6bd2f3f*):
+836178b*):
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +363,8 @@ Figures
 =======
 
 The first column comes from release 1.1 (commit 90625d5, run record *Release run of
-90625d5*), the second from release 1.2's layout in the release run of 6bd2f3f (run record
-*Release run of 6bd2f3f*), whose ``make signoff`` failed on the call of one own check (section
-Open items). "Sign-off" is each run's whole ``signoff`` run, and the other checks are the
+90625d5*), the second from release 1.2's layout in its release run (run record *Release run
+of 836178b*). "Sign-off" is each run's whole ``signoff`` run, and the other checks are the
 project's scripts, run on the final database or on the views made from it.
 
 .. list-table::
@@ -449,12 +448,12 @@ project's scripts, run on the final database or on the views made from it.
      - sign-off
 
 Release 1.2's clock check at TT, the pin check on its abstract, the port tables and the
-``clk`` capacitance were run on the build of the release run of 6bd2f3f after its
+``clk`` capacitance were run on the build of the release run of 836178b after its
 ``make signoff`` had ended (``make check-clock CLOCK_CORNERS=TT``, ``make check-pins`` with
 the abstract, ``make port-figures``). Both modes give the same clock figures.
 
 Worst port slack in the mode ``func``, by port group, on release 1.2's layout with sign-off's
-extraction of each corner (``make port-figures``, run record *Release run of 6bd2f3f*):
+extraction of each corner (``make port-figures``, run record *Release run of 836178b*):
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +491,7 @@ budgets; the chained paths of an abutted pair are timed by the pair check (table
 
 Port arcs of the models of release 1.2's layout, from the ``clk`` pin, at 3 fF on the east
 outputs and 10 fF on the south outputs (``make port-figures``, run record *Release run of
-6bd2f3f*). Each value is the worst of its group: the largest setup and hold constraint of the
+836178b*). Each value is the worst of its group: the largest setup and hold constraint of the
 inputs, and the latest late and the earliest early clock-to-output delay of the outputs.
 
 .. list-table::
@@ -534,13 +533,9 @@ The ``clk`` pin of the models has 10.51 fF at SS, 10.70 fF at TT and 11.00 fF at
 Open items
 ==========
 
-Sign-off of release 1.1 leaves no check open, and all own checks passed, so nothing is open at
-sign-off. Sign-off of release 1.2's layout in the release run of 6bd2f3f left no check open
-either, but that run's ``make signoff`` exited 1: it gave check-fourstate release 1.2's main
-bench in place of its four-state bench, and the check could not start. Run by hand on the same
-build with the four-state bench, it passed; commit b27f927 mends the call, and release 1.2
-waits for a release run of it. One margin is thin, and the table gives it with its effect on
-the chip.
+Sign-off of release 1.2's layout in its release run leaves no check open, and all own checks
+passed, so nothing is open at sign-off; the same holds for release 1.1. One margin is thin,
+and the table gives it with its effect on the chip.
 
 .. list-table::
    :header-rows: 1

@@ -11,14 +11,16 @@ base off again since its database differs from release 1.1's by checksum, applie
 term as a functional ECO on the base's final database, and signed off the ECO's layout with
 the views and own checks beside it. ``scripts/memwatch.py`` sampled every process of the run
 every 2 s, and a second sampler the machine's free memory every 5 s from the start. No other
-job ran on the machine until ``make signoff`` had ended.
+job ran on the machine until 06:15, when the figures of section After the run started beside
+the run's last own checks.
 
 Stages
 ------
 
-Times and peaks are from the memory samples of each process (wall time from its first to its
-last sample); the flow's own logs give the same times within a few seconds. Memory figures
-are in GB of 2^30 bytes, as the kernel reports them; the machine has 47.2.
+Times and peaks of the flow's steps, up to the base's final report, are from their logs
+(``Elapsed time``, ``Peak memory``); those of the ECO's processes and of the sign-off runs
+are from the memory samples (wall time from a process's first to its last sample). Memory
+figures are in GB of 2^30 bytes, as the kernel reports them; the machine has 47.2.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +255,16 @@ Release bars
 ------------
 
 ``signoff run signoff/dmr_rate.toml --release --out build/signoff/release`` on the same build,
-from the release run's clone, started at 06:28, when ``make signoff`` had ended; its result
-is not in this record yet.
+from the release run's clone, 06:28:10 to 07:07:20 (39.2 min, with the CI script running
+beside it from 06:46), gave ``SIGNOFF PASS dmr_rate: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``, with ``release`` true in its report, nothing open and nothing not
+run, and its figures within 2% of those that the release run had recorded (``record``, 18 of
+18 items). ``signoff/pending`` is empty. The base's ``--release`` run was not made: the base
+is not handed off.
+
+CI: ``.ci/run`` on a fresh clone of 22823e6 (this record's first commit; the code of
+836178b), with ``CI=true`` and an empty ``HOME``, passed in 1,152 s after the tools, every
+part with exit 0, beside the ``--release`` run.
 
 After the run
 -------------
@@ -295,7 +305,47 @@ Items of release 1.2
   against 700, 102 and 2,000).
 - The base's sign-off, since its database differs from release 1.1's: ``SIGNOFF PASS dmr``,
   28 checks.
-- The release run: ``make signoff`` from a clean checkout passed, every own check with it.
+- The release run: ``make signoff`` from a clean checkout passed, every own check with it,
+  and ``signoff run signoff/dmr_rate.toml --release`` then passed with nothing open.
 - Carried items: the port slack, port arc and ``scan_enable`` tables, the clock check at TT,
   the pin check on the abstract and the ``clk`` capacitance come from this build and equal
   those of the release run of 6bd2f3f; power by unit, section Power by unit.
+
+Power by unit
+-------------
+
+``make power-estimate`` on the ECO's final database (06:15 to 06:42; Verilator build 15.9 min
+at 3.8 GB, workload 7.2 min, power 3.5 min) wrote the units map, and gave 71.384 mW in all
+with release 1.1's workload bench, 0.17% under sign-off. ``make power-groups`` then grouped
+sign-off's own ``power/instances.tsv`` of this run by that map. Both gave the figures of the
+release run of 6bd2f3f. Sign-off's groups are split here by unit, and its combinational group is split into
+logic (17.445 mW) and repair and hold buffers (6.165 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - SRAM macros (with the fixed 16 mW)
+     - 19.882
+   * - clock network: clock buffers / clock gates
+     - 11.728 / 0.381
+   * - sequential: ``u_interp.u_lane1`` / ``u_interp.u_lane0`` / ``u_satd`` / ``u_fill``
+     - 4.994 / 4.307 / 1.623 / 1.500
+   * - sequential: ``u_colloc`` / ``u_command`` / ``u_result`` / ``u_select``
+     - 1.242 / 0.652 / 0.513 / 0.075
+   * - combinational logic: ``u_interp.u_lane1`` / ``u_interp.u_lane0`` / ``u_satd``
+     - 8.016 / 7.015 / 1.968
+   * - combinational logic: all other units
+     - 0.446
+   * - repair buffers: ``u_interp.u_lane1`` / ``u_interp.u_lane0`` / all others
+     - 2.712 / 1.838 / 1.541
+   * - hold buffers
+     - 0.074
+   * - total
+     - 71.506
+
+The rate term's units stay small: ``u_select`` takes 0.090 mW in all and ``u_result``
+0.559 mW, against 0.151 mW that the whole layout gained over the base. The largest clock gate
+subtree is still ``u_interp.u_lane0.g_bank_row[0].u_active_gate`` with its 19 copies,
+0.398 mW.

@@ -9,34 +9,34 @@ the best cost. Six SRAM macros hold the collocated vectors and the reference win
 
 <img src="runs/route.png" alt="routed dmr" width="240">
 
-The picture is release 1.2's layout from the release run of 6bd2f3f: the SRAMs in blue on
-the west and east edges, the keep-out for the process monitor in red at the northeast corner,
-the pins in yellow (the bus pins at mid-height on both long edges, the result, clock, reset
-and scan pins on the south edge), and the 660 cells of release 1.2's ECO in green, each drawn
-as a 1 um square. `make picture` draws it from the layout that is handed off.
+The picture is release 1.2's layout from its release run (run record *Release run of
+836178b*): the SRAMs in blue on the west and east edges, the keep-out for the process monitor
+in red at the northeast corner, the pins in yellow (the bus pins at mid-height on both long
+edges, the result, clock, reset and scan pins on the south edge), and the 660 cells of
+release 1.2's ECO in green, each drawn as a 1 um square. `make picture` draws it from the
+layout that is handed off.
 
 Sign-off is the machine's `signoff` command, which this project needs and does not contain,
 and only its `SIGNOFF PASS` is signed off.
 
-**Release 1.2 is not released yet: its release run failed on one own check's invocation.**
-Release 1.2 adds a motion-vector rate term to the candidate score (*dmr interface*, RATE
-packet and Per-block arithmetic) as a functional ECO on release 1.1's layout: 660 cells
-added and 102 removed, 1,400 nets rerouted, every other cell, pin and clock cell where
-release 1.1 has it. Its release run (run record *Release run of 6bd2f3f*) was one
-`make signoff` of commit 6bd2f3f from a clean checkout with an empty build folder, started
-15 minutes into a session on a machine of 48 GB with no swap: release 1.1's flow and ECO
-rounds, `signoff run signoff/dmr.toml --record` on that base (its database differs from
-release 1.1's by checksum, because its ECO rounds now route in a process of their own), the
-ECO of `eco/rate`, the views, `signoff run signoff/dmr_rate.toml --record` and every own
-check on the ECO's layout, in 4 h 48 min. Both sign-offs gave `SIGNOFF PASS` (28 checks on
-the base, 29 on the ECO's layout, with power on the workload at TT of 71.51 mW against the
-goal of at most 86.8 mW, setup +10.9 ps at SS and hold +1.5 ps at FF), and every own check
-passed but check-fourstate, to which `make signoff` gave the main bench in place of the
-four-state bench; `make signoff` therefore exited 1. Run by hand on the same build with the
-four-state bench, the check passed, and `signoff run signoff/dmr_rate.toml --release` on the
-same build gave `SIGNOFF PASS` with 30 checks passed and nothing open. Commit b27f927 mends
-the call, and a release run of it is the next step. The ECO's route took two passes in 28 min,
-no process of it above 15.3 GB. Release 1.1 below stays the released design.
+**Release 1.2 is commit 836178b, signed off at the requirements' targets, with power on the
+workload at TT of 71.51 mW.** Release 1.2 adds a motion-vector rate term to the candidate
+score (*dmr interface*, RATE packet and Per-block arithmetic) as a functional ECO on release
+1.1's layout: 660 cells added and 102 removed, 1,400 nets rerouted, every other cell, pin and
+clock cell where release 1.1 has it. Its release run (run record *Release run of 836178b*) is
+one `make signoff` of commit 836178b from a clean checkout with an empty build folder,
+started in the first minute of a session on a machine of 48 GB with no swap: release 1.1's
+flow and ECO rounds, `signoff run signoff/dmr.toml --record` on that base (its database
+differs from release 1.1's by checksum, because its ECO rounds route in a process of their
+own), the ECO of `eco/rate`, the views, `signoff run signoff/dmr_rate.toml --record` and
+every own check on the ECO's layout, in 5 h 51 min. Both sign-offs gave `SIGNOFF PASS` (28
+checks on the base, 29 on the ECO's layout, with setup +10.9 ps at SS and hold +1.5 ps at
+FF), every own check passed, and `signoff run signoff/dmr_rate.toml --release` on the same
+build then gave `SIGNOFF PASS` with 30 checks passed and nothing open. The ECO's route took
+two passes, no process of it above 15.4 GB. The release run of 6bd2f3f before it (run record *Release run
+of 6bd2f3f*) built the same databases, checksum for checksum, but its `make signoff` failed
+on the call of one own check, which commit b27f927 mended. Release 1.2 stays buildable from
+its own commit.
 
 **Release 1.1 is commit 90625d5, signed off at the requirements' targets, with power on the
 workload at TT of 71.36 mW against release 1.0's 96.45 mW.** The release run (run record
@@ -62,11 +62,11 @@ only by the ECO of `eco/rate`: the 28 registers whose next state the rate term c
 cones, 78 new flops carry lambda from the RATE packet to select and the rate term and wider
 score through select and result, and everything else stays where release 1.1 put it
 (sign-off's frozen check, against the base's final database). Power by unit is in the run
-record *Release run of 6bd2f3f*. The base itself is release 1.1 rebuilt, except that its ECO
+record *Release run of 836178b*. The base itself is release 1.1 rebuilt, except that its ECO
 rounds route in a process of their own (row E1 of the design review), so its database differs
 from release 1.1's by checksum and was signed off again in the same run.
 
-| figure | release 1.1 (90625d5) | release 1.2, release run of 6bd2f3f | run |
+| figure | release 1.1 (90625d5) | release 1.2 (836178b) | run |
 |---|---|---|---|
 | power on the workload at TT | 71.36 mW | 71.51 mW (goal at most 86.8 mW) | sign-off of each release run |
 | of it: clock / SRAMs / sequential / combinational | 12.08 / 19.88 / 15.80 / 23.59 mW | 12.11 / 19.88 / 15.90 / 23.61 mW | the same |
@@ -75,8 +75,8 @@ from release 1.1's by checksum and was signed off again in the same run.
 | flops / synthesised cells | 24,565 / 126,513 | 24,643 / 126,905 | the same |
 | standard cell area | 19,944 um2 | 20,018 um2 | the same |
 | ECO size (goals) | | 660 cells added (at most 700), 102 removed (at most 102), 1,400 nets rerouted (at most 2,000) | sign-off's frozen and goals checks |
-| route of the base's ECO rounds | whole design, 34.7 min, 47.1 GB with a swap file added | held nets, one pass, 11.1 min, 15.1 GB | flow logs of each release run |
-| route of the functional ECO | | held nets, two passes, 28.0 min, 15.3 GB | flow logs of the release run of 6bd2f3f |
+| route of the base's ECO rounds | whole design, 34.7 min, 47.1 GB with a swap file added | held nets, one pass, 11.7 min, 15.1 GB | flow logs of release 1.1's release run; memory samples of release 1.2's |
+| route of the functional ECO | | held nets, two passes, 40.3 min, 15.4 GB | memory samples of the release run of 836178b |
 | clock insertion / skew at SS | 336.3 / 66.9 ps | 336.3 / 67.4 ps | check-clock of each release run |
 | clock slew at TT | 44.1 ps | 44.1 ps | sign-off of each release run |
 | SLVT share | 6.2% | 6.2% (8,176 of 131,698 cells) | check-vt of each release run |
@@ -109,58 +109,62 @@ tree (run record *Clock tree: routed arrivals against the tree stage*).
 
 ## Targets and results
 
-The figures come from the release run of release 1.1 (commit 90625d5, run record *Release
-run of 90625d5*): its `signoff run --record` and its own checks on the result of the second
-ECO round. Release 1.0's figures stand in its run record *Release 1.0*.
+The figures come from the release run of release 1.2 (commit 836178b, run record *Release
+run of 836178b*): its `signoff run signoff/dmr_rate.toml --record` and its own checks on the
+ECO's layout, which is handed off. Release 1.1's figures stand in its run record *Release run
+of 90625d5* and in the table above, and release 1.0's in its run record *Release 1.0*.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cadence (bench_block_cycles) | at most 400 cycles | 400 | release 1.1, sign-off |
-| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | release 1.1, sign-off |
-| best result latency (bench_result_cycles) | at most 464 | 449 | release 1.1, sign-off |
-| pass-through (bench_pass_cycles) | exactly 1 | 1 | release 1.1, sign-off |
-| bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors argued in *Mutants and their survivors*) | release 1.1, sign-off |
-| cells | locked limit 250,000 | 126,513 after synthesis, 131,140 placed | release 1.1, sign-off |
-| die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | release 1.1, sign-off |
-| starting utilization | 54% | 53.8% | release 1.1, check-floorplan |
-| setup at SS, FF, TT, both modes | 0 | +12.4 ps at func/SS | release 1.1, sign-off |
-| hold | 0 | +1.6 ps at FF, +7.0 ps at TT, +11.6 ps at SS | release 1.1, sign-off |
-| slew and load | 320 ps, library load limits | pass at SS, TT and FF (28.2 ps under the slew limit in the ECO's reading) | release 1.1, sign-off; ECO log |
-| clock slew at TT | 60 ps | 44.1 ps | release 1.1, sign-off |
-| clock insertion at SS | at most 350 ps | 336.3 ps (FF 233.0 ps) | release 1.1, check-clock |
-| clock skew at SS | at most 80 ps | 66.9 ps (FF 50.2 ps) | release 1.1, check-clock |
-| SLVT share | at most 35% | 6.2% of cells | release 1.1, check-vt |
-| static IR drop | 3% per rail | 0.45% (3.1 mV) | release 1.1, sign-off |
-| routing, DRC, LVS | clean | clean (DRC as signoff samples it) | release 1.1, sign-off |
-| west/east pins (exit criterion 2) | match | 176 pairs matched | release 1.1, check-pins |
-| abutted pair (exit criterion 3) | meet | setup +396.6 ps at SS, hold +82.7 ps at FF | release 1.1, check-pair |
-| views against the macro | within 10 ps | within 0.2 ps at SS, TT and FF, 870 figures each | release 1.1, check-views |
-| power at 943 ps | at most 86.8 mW (release 1.1's goal) | 71.36 mW on the workload run at TT | release 1.1, sign-off |
+| block cadence (bench_block_cycles) | at most 400 cycles | 400 | release 1.2, sign-off |
+| direct cost latency (bench_direct_cycles) | at most 64, fixed | 64 | release 1.2, sign-off |
+| best result latency (bench_result_cycles) | at most 464 | 449 | release 1.2, sign-off |
+| pass-through (bench_pass_cycles) | exactly 1 | 1 | release 1.2, sign-off |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (4 mutant survivors of release 1.1 argued in *Mutants and their survivors*) | release 1.2, sign-off |
+| cells | locked limit 250,000 | 126,905 after synthesis, 131,698 placed | release 1.2, sign-off |
+| die area | at most 49,386 um2 | 49,386 um2 (157.14 x 314.28 um) | release 1.2, sign-off |
+| starting utilization | 54% | 53.8% | release 1.2, check-floorplan |
+| setup at SS, FF, TT, both modes | 0 | +10.9 ps at func/SS | release 1.2, sign-off |
+| hold | 0 | +1.5 ps at FF, +7.1 ps at TT, +11.7 ps at SS | release 1.2, sign-off |
+| slew and load | 320 ps, library load limits | pass at SS, TT and FF (no pin over the slew or capacitance limit in the ECO's reading) | release 1.2, sign-off; ECO log |
+| clock slew at TT | 60 ps | 44.1 ps | release 1.2, sign-off |
+| clock insertion at SS | at most 350 ps | 336.3 ps (FF 233.1 ps) | release 1.2, check-clock |
+| clock skew at SS | at most 80 ps | 67.4 ps (FF 50.1 ps) | release 1.2, check-clock |
+| SLVT share | at most 35% | 6.2% of cells | release 1.2, check-vt |
+| static IR drop | 3% per rail | 0.45% (3.1 mV) | release 1.2, sign-off |
+| routing, DRC, LVS | clean | clean (DRC as signoff samples it) | release 1.2, sign-off |
+| ECO size | cells added at most 700, removed at most 102, nets rerouted at most 2,000 | 660, 102, 1,400 | release 1.2, sign-off |
+| layout outside the ECO | frozen: ports, pins, pin order, outline, placement, clock tree | pass | release 1.2, sign-off |
+| west/east pins (exit criterion 2) | match | 176 pairs matched | release 1.2, check-pins |
+| abutted pair (exit criterion 3) | meet | setup +394.1 ps at SS, hold +82.7 ps at FF | release 1.2, check-pair |
+| views against the macro | within 10 ps | within 0.2 ps at SS, TT and FF, 870 figures each | release 1.2, check-views |
+| power at 943 ps | at most 86.8 mW (release 1.1's goal) | 71.51 mW on the workload run at TT | release 1.2, sign-off |
 
 ### Margins
 
-- Hold at FF passes by 1.6 ps after two ECO hold buffers; the routed layout before the ECO
-  missed by 2.1 ps on two links (run record *Release run of 90625d5*). The flow's hold
-  margin of 7 ps at global route does not cover the routed clock's departure from its
-  estimate, which differs by gate (run record *Clock tree: routed arrivals against the tree
-  stage*).
+- Hold at FF passes by 1.5 ps on release 1.2's layout, on a west input into its
+  pass-through register. The base, which is frozen, still closes hold at FF with two ECO
+  hold buffers; its routed layout before them missed by 2.1 ps on two links (run record
+  *Release run of 90625d5*). The flow's hold margin of 7 ps at global route does not cover
+  the routed clock's departure from its estimate, which differs by gate (run record *Clock
+  tree: routed arrivals against the tree stage*). The new paths of release 1.2's ECO keep
+  11.7 ps of hold at FF.
+- Setup at SS passes by 10.9 ps, on a patch path into the select's minimum score.
+- Skew at SS passes by 12.6 ps with no clock swap.
 - The ECO's reroute of release 1.1 covered the whole design: 34.7 min, and a peak of 47.1 GB
   on a 48.3 GB machine, for which a swap file was added during the run (it was not used).
-  The route now runs in processes of its own. In the release run of 6bd2f3f the base's
-  rounds routed their 47 nets in one pass (11.1 min) and release 1.2's ECO its 1,316 nets in
-  two (28.0 min), with no process of either above 15.3 GB and no swap (run record *Release
-  run of 6bd2f3f*).
-- Release 1.2's layout keeps +10.9 ps of setup at SS (a patch path into the select's minimum
-  score) and +1.5 ps of hold at FF (a west input into its pass-through register).
-- Skew passes by 13.1 ps with no clock swap.
+  The route now runs in processes of its own. In the release run of 836178b the base's
+  rounds routed their 47 nets in one pass (11.7 min) and release 1.2's ECO its 1,316 nets in
+  two (40.3 min), with no process of either above 15.4 GB and no swap (run record
+  *Release run of 836178b*).
 
-The release runs before (run records *Release run of 9d2af57*, *Release 1.0*, *Release run*)
-and the closure run have records of their own. The run table (*Runs*) has a row for each
-decisive run, and each has a record under `runs/`.
-`runs/signoff.csv` is generated: `signoff run --record` (`make signoff-base`, `make signoff-run`) writes it with
-the main figures of a whole run, here those of the release run of 6bd2f3f: the rebuilt base
-(`dmr`) and release 1.2's layout (`dmr_rate`). There is one level, so flat timing across
-a hierarchy does not apply.
+The release runs before (run records *Release run of 6bd2f3f*, *Release run of 9d2af57*,
+*Release 1.0*, *Release run*) and the closure run have records of their own. The run table
+(*Runs*) has a row for each decisive run, and each has a record under `runs/`.
+`runs/signoff.csv` is generated: `signoff run --record` (`make signoff-base`,
+`make signoff-run`) writes it with the main figures of a whole run, here those of the release
+run of 836178b: the rebuilt base (`dmr`) and release 1.2's layout (`dmr_rate`). There is one
+level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
