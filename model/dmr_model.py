@@ -121,13 +121,13 @@ def h264_scale(mv_col, tb, td):
 
 def avs2_scale(mv_col, tb, td, dist1):
     # AVS2 video (GB/T 33475.2, IEEE 1857.4), temporal motion vector derivation for the
-    # skip and direct modes: the magnitude is scaled by the 14-bit reciprocal of the
-    # collocated distance. Signed distances enter through the sign product, which is
-    # this unit's own rule.
+    # B-picture direct mode: the magnitude is scaled by the 14-bit reciprocal qd of the
+    # collocated distance and rounded as (qd * (1 + |m| * |distance|) - 1) >> 14. Signed
+    # distances enter through the sign product, which is this unit's own rule.
     reciprocal = 16384 // abs(td)
 
     def scaled(m, distance):
-        magnitude = (abs(m) * abs(distance) * reciprocal + 8192) >> 14
+        magnitude = (reciprocal * (1 + abs(m) * abs(distance)) - 1) >> 14
         return sign(m) * sign(distance) * sign(td) * magnitude
 
     mv0 = tuple(scaled(m, tb) for m in mv_col)

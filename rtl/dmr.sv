@@ -97,6 +97,7 @@ module dmr #(
   logic              front_late;
   logic              front_codec;
   logic [7:0]        front_dist1;
+  logic [5:0]        front_lambda;
   logic [16*34-1:0]  active_table;
 
   dmr_command u_command (
@@ -129,6 +130,7 @@ module dmr #(
     .front_late            (front_late),
     .front_codec           (front_codec),
     .front_dist1           (front_dist1),
+    .front_lambda          (front_lambda),
     .active_table          (active_table)
   );
 
@@ -270,6 +272,8 @@ module dmr #(
   logic        best_valid;
   logic [4:0]  best_index;
   logic [14:0] best_cost;
+  logic [7:0]  best_rate;
+  logic [5:0]  cost_lambda;
 
   dmr_satd u_satd (
     .clk                (clk),
@@ -299,11 +303,13 @@ module dmr #(
     .cost_block_first (cost_block_first),
     .cost_candidate   (cost_candidate),
     .cost             (cost),
+    .cost_lambda      (cost_lambda),
     .direct_valid     (direct_valid),
     .direct_cost      (direct_cost),
     .best_valid       (best_valid),
     .best_index       (best_index),
-    .best_cost        (best_cost)
+    .best_cost        (best_cost),
+    .best_rate        (best_rate)
   );
 
   // RESULT STREAM
@@ -321,6 +327,7 @@ module dmr #(
     .job_delta2            (job_delta2),
     .job_late              (front_late),
     .job_saturation        (job_saturation),
+    .job_lambda            (front_lambda),
     .job_resources         (front_resources),
     .window_outside        (window_outside),
     .direct_due            (direct_due),
@@ -329,6 +336,8 @@ module dmr #(
     .best_valid            (best_valid),
     .best_index            (best_index),
     .best_cost             (best_cost),
+    .best_rate             (best_rate),
+    .cost_lambda           (cost_lambda),
     .fill_credit_return    (fill_credit_return),
     .command_credit_return (command_credit_return),
     .result_valid          (result_valid),

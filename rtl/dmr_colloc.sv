@@ -82,6 +82,7 @@ module dmr_colloc (
   // H.264 rounds the quotient to nearest, AVS2 truncates it.
   logic [15:0] dividend;
   logic [1:0]  quotient_digit;
+  logic [14:0] quotient;        // AVS2 qd = 16384 / |td|, complete from step 9
 
   assign dividend = front_codec ? 16'd16384 : 16'd16384 + {9'd0, lookup_td_magnitude[7:1]};
 
@@ -93,7 +94,7 @@ module dmr_colloc (
     .divisor  (lookup_td_magnitude),
     .busy     (),
     .digit    (quotient_digit),
-    .quotient ()
+    .quotient (quotient)
   );
 
   // DISTANCE PRODUCTS
@@ -221,11 +222,15 @@ module dmr_colloc (
   assign product_k[3] = factor1;
 
   // H.264 rounds (DSF * m + 128) >> 8 on the signed product, which for a negative product is
-  // -((|p| + 127) >> 8). AVS2 rounds the magnitude with 8192 and shifts by 14.
+  // -((|p| + 127) >> 8). AVS2 adds qd - 1 to the magnitude and shifts by 14, so that it
+  // gives (qd * (1 + |m| * |distance|) - 1) >> 14.
   assign l0x_negative = (tb_negative ^ td_negative) ^ col_x[13];
   assign l0y_negative = (tb_negative ^ td_negative) ^ col_y[13];
 
   logic [13:0] rounding [4];
+  logic [13:0] avs2_rounding;
+
+  assign avs2_rounding = 14'(quotient - 15'd1);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -234,10 +239,10 @@ module dmr_colloc (
       partial2[i] <= product_m[i] * product_k[i][17:12];
       partial3[i] <= product_m[i] * product_k[i][21:18];
     end
-    rounding[0] <= avs2 ? 14'd8192 : (l0x_negative ? 14'd127 : 14'd128);
-    rounding[1] <= avs2 ? 14'd8192 : (l0y_negative ? 14'd127 : 14'd128);
-    rounding[2] <= 14'd8192;
-    rounding[3] <= 14'd8192;
+    rounding[0] <= avs2 ? avs2_rounding : (l0x_negative ? 14'd127 : 14'd128);
+    rounding[1] <= avs2 ? avs2_rounding : (l0y_negative ? 14'd127 : 14'd128);
+    rounding[2] <= avs2_rounding;
+    rounding[3] <= avs2_rounding;
   end
 
   logic [26:0] low_sum [4];

@@ -34,6 +34,7 @@ module dmr_command (
   output logic              front_late,
   output logic              front_codec,
   output logic [7:0]        front_dist1,
+  output logic [5:0]        front_lambda,
   output logic [16*34-1:0]  active_table        // per entry: q, direct, tb sign, |tb|, td sign, |td|
 );
 
@@ -42,6 +43,7 @@ module dmr_command (
   localparam logic [2:0] OPCODE_TABLE = 3'd3;
   localparam logic [2:0] OPCODE_SWAP = 3'd4;
   localparam logic [2:0] OPCODE_JOB = 3'd5;
+  localparam logic [2:0] OPCODE_RATE = 3'd6;
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_ORIGIN0 = 2'd1;
@@ -129,12 +131,14 @@ module dmr_command (
   logic table_write;
   logic swap;
   logic job_header;
+  logic rate_write;
 
   assign codec_write = pop && head_header && head_opcode == OPCODE_CODEC;
   assign distance_write = pop && head_header && head_opcode == OPCODE_DISTANCE;
   assign table_write = pop && head_header && head_opcode == OPCODE_TABLE;
   assign swap = pop && head_header && head_opcode == OPCODE_SWAP;
   assign job_header = pop && head_header && head_opcode == OPCODE_JOB;
+  assign rate_write = pop && head_header && head_opcode == OPCODE_RATE;
   assign decode_valid = pop && !head_header && parse_state == STATE_ORIGIN1;
   assign decode_epoch = head_epoch;
 
@@ -275,6 +279,26 @@ module dmr_command (
     end
   end
 
+  // LAMBDA
+  // The lambda registers were added to the frozen layout, so they take plain enables and not
+  // the configuration's clock gates.
+  logic [5:0] shadow_lambda;
+  logic [5:0] active_lambda;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shadow_lambda <= 6'd0;
+    else if (rate_write)
+      shadow_lambda <= head_word[24:19];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      active_lambda <= 6'd0;
+    else if (swap)
+      active_lambda <= shadow_lambda;
+  end
+
   // ACTIVE CONFIGURATION
   logic active_codec;
   logic [7:0] active_dist1;
@@ -376,6 +400,7 @@ module dmr_command (
       front_late <= pending_late;
       front_codec <= active_codec;
       front_dist1 <= active_dist1;
+      front_lambda <= active_lambda;
     end
   end
 

@@ -14,6 +14,7 @@ module dmr_result (
   input  logic signed [5:0] job_delta2,
   input  logic              job_late,
   input  logic              job_saturation,
+  input  logic [5:0]        job_lambda,
   input  logic [3:0]        job_resources,   // slot, list-1 buffer, list-0 buffer, collocated buffer
   input  logic [1:0]        window_outside,  // list 1, list 0, the cycle after result_reserve
   input  logic              direct_due,
@@ -23,6 +24,8 @@ module dmr_result (
   input  logic              best_valid,
   input  logic [4:0]        best_index,
   input  logic [14:0]       best_cost,
+  input  logic [7:0]        best_rate,
+  output logic [5:0]        cost_lambda,     // lambda of the block that select is scoring
 
   input  logic              fill_credit_return,
   input  logic              command_credit_return,
@@ -60,6 +63,8 @@ module dmr_result (
   logic [14:0] context_direct_cost [2];
   logic [4:0]  context_best_index [2];
   logic [14:0] context_best_cost [2];
+  logic [5:0]  context_lambda [2];
+  logic [7:0]  context_best_rate [2];
 
   // one pointer per event, all in job order
   logic       reserve_pointer;
@@ -71,6 +76,10 @@ module dmr_result (
   logic [1:0] head_stage;
 
   assign result_room = !(occupied[0] && occupied[1]);
+
+  // Select receives the costs of one block at a time, and best_pointer moves on to the next
+  // block with its best index.
+  assign cost_lambda = context_lambda[best_pointer];
 
   // BEST DELTA
 
@@ -197,6 +206,7 @@ module dmr_result (
       context_delta2[reserve_pointer] <= job_delta2;
       context_flags[reserve_pointer][3:2] <= {job_late, job_saturation};
       context_resources[reserve_pointer] <= job_resources;
+      context_lambda[reserve_pointer] <= job_lambda;
     end
 
     if (window_pending) begin
@@ -210,6 +220,7 @@ module dmr_result (
     if (best_valid) begin
       context_best_index[best_pointer] <= best_index;
       context_best_cost[best_pointer] <= best_cost;
+      context_best_rate[best_pointer] <= best_rate;
     end
 
     // refined vectors in place
@@ -308,7 +319,7 @@ module dmr_result (
     end else if (word_direct) begin
       next_word = {2'b01, word_header, 19'd0, head_direct_cost};
     end else if (word_best) begin
-      next_word = {2'b10, word_header, 14'd0, context_best_index[head], context_best_cost[head]};
+      next_word = {2'b10, word_header, 6'd0, context_best_rate[head], context_best_index[head], context_best_cost[head]};
     end else begin
       next_word = {2'b00, pending_fill, pending_command, 54'd0};
     end
