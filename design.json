@@ -33,7 +33,7 @@
   "bench": {
     "top": "dmr_tb",
     "files": [
-      "tb/dmr_tb.sv"
+      "build/testbench/tb/dmr_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -42,17 +42,18 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=codecs",
+      "+test=codecs,rate_patch_bottom,rate_quarter_ties",
       "+test=early",
-      "+test=config",
+      "+test=config,rate_swap,rate_overlap,rate_shadow",
       "+test=stall",
-      "+test=reset",
-      "+test=framing",
+      "+test=reset,rate_reset",
+      "+test=framing,rate_framing",
       "+test=hold",
       "+test=window",
       "+test=refill",
-      "+test=maxcost",
-      "+test=passthrough"
+      "+test=maxcost,rate_maxcost,rate_ties,rate_lambdas",
+      "+test=passthrough",
+      "+test=avs2_direct"
     ]
   },
   "spec": "doc/spec.rst",

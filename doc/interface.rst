@@ -333,8 +333,8 @@ absolute value, ``sign(x)`` is -1, 0 or +1, and
 
       if direct:  mvL0 = mvCol,  mvL1 = (0, 0)
       else:       qd = 16384 / |td|, and for each component m:
-                  mvL0 =  s0 * ((|m| * |tb|    * qd + 8192) >> 14),  s0 = sign(m) * sign(tb)    * sign(td)
-                  mvL1 = -s1 * ((|m| * |dist1| * qd + 8192) >> 14),  s1 = sign(m) * sign(dist1) * sign(td)
+                  mvL0 =  s0 * ((qd * (1 + |m| * |tb|)    - 1) >> 14),  s0 = sign(m) * sign(tb)    * sign(td)
+                  mvL1 = -s1 * ((qd * (1 + |m| * |dist1|) - 1) >> 14),  s1 = sign(m) * sign(dist1) * sign(td)
 
 5. In both codecs every component of mvL0 and mvL1 then passes through clip16.
 

@@ -2246,6 +2246,67 @@ and dist1 = 1, where the list-1 vector is the negated collocated vector.
     return s
 
 
+# AVS2 DIRECT ROUNDING
+
+def case_avs2_direct():
+    s = Stimulus("avs2_direct", 3, 1401, """
+AVS2 direct vectors with the rounding of the B-picture direct mode,
+(qd x (1 + |m| x |distance|) - 1) >> 14. Three blocks each follow their own codec, distance,
+table and swap packets and read one collocated vector through table entry 5. The vector
+(2, -2) with tb = 1, td = 3 and dist1 = 1 scales to (0, 0) in both lists, (1, 3) with tb = 1,
+td = 2 and dist1 = 1 to (0, 1) and (0, -1), and (24, 5) with tb = 4, td = -117 and dist1 = 2
+to (0, 0) in both lists. Rounding the product with 8192 instead moves at least one component
+of each block by a quarter pel. The other half of each collocated entry holds another vector,
+windows and sources are random, and both patches lie inside their windows.
+""")
+    rng = s.rng
+    start(s)
+
+    # mvCol, tb, td, dist1, and mvL0 and mvL1 worked by hand
+    blocks = [
+        ((2, -2), 1, 3, 1, (0, 0), (0, 0)),
+        ((1, 3), 1, 2, 1, (0, 1), (0, -1)),
+        ((24, 5), 4, -117, 2, (0, 0), (0, 0)),
+    ]
+    positions = [(4, 4), (37, 21), (118, 66)]
+    entry = 5
+
+    c = None
+    for n, ((mv_col, tb, td, dist1, mv0, mv1), (bx, by)) in enumerate(zip(blocks, positions)):
+        s.command(codec_word(s.identity, AVS2), gap=20)
+        s.command(distance_word(s.identity, dist1))
+        s.command(table_word(s.identity, entry, tb, td))
+        s.command(swap_word(s.identity), gap=30)
+
+        # Collocated entry, windows and source
+        buffer = n & 1
+        other = (rng.choice((-1, 1)) * rng.randint(20, 40),
+                 rng.choice((-1, 1)) * rng.randint(20, 40), entry)
+        halves = [other, other]
+        halves[by & 1] = mv_col + (entry,)
+        s.fill_colloc(buffer, bx, halves[0], halves[1])
+        origin = ((8 * bx - 16) >> 4, 8 * by - 24)
+        s.fill_window(buffer, picture(1402 + 2 * n), origin)
+        s.fill_window(2 + buffer, picture(1403 + 2 * n), origin)
+        s.fill_slot(buffer, random_source(rng))
+
+        c = s.cycle + 20 if c is None else max(c + CADENCE, s.cycle + 20)
+        job = Job(block_x=bx, block_y=by, colloc_buffer=buffer, ref0_buffer=buffer,
+                  ref1_buffer=buffer, slot=buffer, origin0=origin, origin1=origin)
+        result = s.job_at(c, job)
+        if (result.codec, result.mv_col, result.ref_index, result.direct) != (AVS2, mv_col, entry, False):
+            raise ModelError(f"avs2_direct: block ({bx}, {by}) does not read its scaled AVS2 entry")
+        if (result.mv0, result.mv1) != (mv0, mv1):
+            raise ModelError(f"avs2_direct: block ({bx}, {by}) scales to {result.mv0} and {result.mv1}, "
+                             f"not {mv0} and {mv1}")
+        if result.late is not False or result.window0 or result.window1:
+            raise ModelError(f"avs2_direct: block ({bx}, {by}) is not clean")
+
+    s.drain(gap=100)
+    s.finish()
+    return s
+
+
 CASES = {
     "workload": case_workload,
     "codecs": case_codecs,
@@ -2269,6 +2330,7 @@ CASES = {
     "rate_shadow": case_rate_shadow,
     "rate_patch_bottom": case_rate_patch_bottom,
     "rate_quarter_ties": case_rate_quarter_ties,
+    "avs2_direct": case_avs2_direct,
 }
 
 

@@ -14,8 +14,21 @@ def test_h264_scaling_by_hand():
 
 
 def test_avs2_scaling_by_hand():
-    # 16384 / 3 = 5461; (100 * 5461 + 8192) >> 14 = 33, (100 * 2 * 5461 + 8192) >> 14 = 67
-    assert m.avs2_scale((100, -37), 1, 3, 2) == ((33, -12), (-67, 25))
+    # qd = 16384 / 3 = 5461; (101 qd - 1) >> 14 = 33, (38 qd - 1) >> 14 = 12,
+    # (201 qd - 1) >> 14 = 66, (75 qd - 1) >> 14 = 24
+    assert m.avs2_scale((100, -37), 1, 3, 2) == ((33, -12), (-66, 24))
+
+
+def test_avs2_direct_rounding_of_small_vectors():
+    # qd = 5461: (3 qd - 1) >> 14 = 0 for every component, where 2 qd + 8192 gave 1
+    assert m.scale_vectors(m.AVS2, (2, -2), m.table_entry(1, 3), 1) == (False, (0, 0), (0, 0))
+
+    # qd = 8192: (2 qd - 1) >> 14 = 0 and (4 qd - 1) >> 14 = 1, where rounding with 8192 gave 1 and 2
+    assert m.scale_vectors(m.AVS2, (1, 3), m.table_entry(1, 2), 1) == (False, (0, 1), (0, -1))
+
+    # qd = 16384 / 117 = 140: 97 qd - 1 = 13579, so list-0 x is 0, where 96 qd + 8192 = 21632
+    # gave -1 with the sign of td; 21 qd, 49 qd and 11 qd are also below 16384
+    assert m.scale_vectors(m.AVS2, (24, 5), m.table_entry(4, -117), 2) == (False, (0, 0), (0, 0))
 
 
 def test_copy_for_long_term_and_zero_td():
