@@ -208,8 +208,9 @@ survived it.
        just before the job needs it. The job's front end slips by up to 7 cycles, so its direct
        word misses the fixed offset although the job started on time and is not flagged.
      - high
-     - Ratio divisions have their own divider in the command decoder. The sender keeps a SWAP
-       at least 10n + 16 cycles after the first of the n TABLE packets before it.
+     - Ratio divisions have their own divider in the command decoder. The last of the n TABLE
+       packets since the previous job arrives at least 10n + 16 cycles before the job's last
+       command word.
      - config, workload
      - pass
    * - T4

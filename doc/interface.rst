@@ -75,16 +75,17 @@ A word that arrives at edge c is at the east pins after edge c, and the east nei
 it at edge c+1. Every word is forwarded, including the words that this instance takes, and the
 pass-through continues while this instance is in reset. The registers have no reset.
 
-The only change made on the way is to the enumerate packet. When ``west_command_data`` is an
-ENUMERATE header, the east copy carries the instance field [27:25] plus one, modulo 8. Valid
-bits and every other bit are copied unchanged.
+The only change made on the way is to the enumerate packet. When a valid ENUMERATE header
+arrives, the east copy carries the instance field [27:25] plus one, modulo 8. Valid bits and
+every other bit are copied unchanged.
 
 An instance that is out of reset takes as its ID the instance field of an ENUMERATE header as
 it arrived at its west pins, before the increment. The first instance of a row therefore gets
-the field that the sender wrote, and the next ones get the following IDs. An instance in reset ignores the
-packet but still forwards it with the increment. After reset the ID is unassigned, and the
-instance takes no fill word and no command packet until it has been enumerated. A later
-ENUMERATE reassigns the ID. Enumerating the row again with the same first ID leaves the IDs of
+the field that the sender wrote, and the next ones get the following IDs. An instance in reset
+ignores the packet but still forwards it with the increment. The new ID applies to words that
+arrive after the ENUMERATE, so a fill word at the same edge is matched against the ID held
+before it. After reset the ID is unassigned, and the instance takes no fill word and no command
+packet until it has been enumerated. A later ENUMERATE reassigns the ID. Enumerating the row again with the same first ID leaves the IDs of
 the other instances unchanged, so an instance that was reset alone rejoins without disturbing
 its neighbours. ENUMERATE takes no FIFO entry and no credit.
 
@@ -262,7 +263,8 @@ Block jobs
 
 A job starts at the first cycle in which all of these hold:
 
-1. at least 400 cycles have passed since the previous job started,
+1. at least 400 cycles have passed since the previous job started, not counting jobs before
+   the last reset,
 2. the result queue has room for one more block,
 3. every own fill word that arrived before edge c has been written,
 4. every earlier command has been executed.
@@ -294,8 +296,8 @@ These conditions are enough for a job to be on time:
 - ``result_ready`` has been high at every edge since the previous job's last command word,
 - no own fill word arrived at edges c-16 to c-1, and none that arrived earlier is waiting on
   a hold,
-- a SWAP ahead of it arrived at least 10n + 16 cycles after the first of the n TABLE packets
-  sent since the previous SWAP.
+- the last of the n TABLE packets sent since the previous job arrived at least 10n + 16 cycles
+  before c.
 
 The fill words for a job must arrive before its last command word. A word that arrives later
 is held by the job itself, and the job reads the old content. The sender sends new content for

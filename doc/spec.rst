@@ -145,10 +145,12 @@ a no-scaling flag and the ratio ``q = floor(16384/|tb|)``.
 
 - A job divides once, 16384 by ``|td|``, for the standard's scale factor. Entries with the
   no-scaling flag or td = 0 skip the division and take mvL0 = mvCol, mvL1 = 0.
-- The list-1 copy of a delta d is -round(d x dist1/tb). The ratio q is computed when the
-  TABLE packet is executed, on a second divider in the command decoder, so a job never waits
-  for it. The product ``R = |dist1| x q`` is formed in the front end from the job's snapshot. A
-  change of dist1 therefore needs no new division.
+- The list-1 copy of a delta d is d x dist1/tb, sign-reversed and rounded as *dmr interface*
+  (Per-block arithmetic, step 6) gives it. The ratio q is computed when the TABLE packet is
+  executed, on a second divider in the command decoder. TABLE packets divide one after another,
+  and a job waits for every earlier command, so a job right behind TABLE packets waits for
+  their divisions. The product ``R = |dist1| x q`` is formed in the front end from the job's
+  snapshot. A change of dist1 therefore needs no new division.
 - Configuration is double-buffered. CODEC, DISTANCE, TABLE and RATE packets write the shadow copy,
   and a SWAP packet copies it to the active copy in command order. A job takes its snapshot of
   the active codec, dist1, lambda and table entry when it starts, so a later packet never changes a
