@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=codecs,rate_patch_bottom,rate_quarter_ties",
+      "+test=codecs,rate_patch_bottom,rate_quarter_ties,avs2_direct",
       "+test=early",
       "+test=config,rate_swap,rate_overlap,rate_shadow",
       "+test=stall",
@@ -52,8 +52,7 @@
       "+test=window",
       "+test=refill",
       "+test=maxcost,rate_maxcost,rate_ties,rate_lambdas",
-      "+test=passthrough",
-      "+test=avs2_direct"
+      "+test=passthrough"
     ]
   },
   "spec": "doc/spec.rst",
