@@ -144,7 +144,9 @@ collocated reference index. An entry holds the list-0 distance tb, the collocate
 a no-scaling flag and the ratio ``q = floor(16384/|tb|)``.
 
 - A job divides once, 16384 by ``|td|``, for the standard's scale factor. Entries with the
-  no-scaling flag or td = 0 skip the division and take mvL0 = mvCol, mvL1 = 0.
+  no-scaling flag or td = 0 skip the division and take mvL0 = mvCol, mvL1 = 0. AVS2 adds the
+  quotient minus one to each vector product before the shift, so the divider holds the
+  quotient until the products are summed.
 - The list-1 copy of a delta d is d x dist1/tb, sign-reversed and rounded as *dmr interface*
   (Per-block arithmetic, step 6) gives it. The ratio q is computed when the TABLE packet is
   executed, on a second divider in the command decoder. TABLE packets divide one after another,
@@ -318,14 +320,11 @@ in *dmr interface*, sections Configuration and Per-block arithmetic.
   candidate that holds it.
 - (0,0) has no rate, so the direct cost and its timing do not change. The best word carries
   cost(kb) as before and rate(kb) in bits [27:20].
-- With lambda = 0 every result word is that of release 1.1, bit for bit.
+- With lambda = 0 the score is the SATD cost alone, and the rate field is zero.
 
-Release 1.2 is built as a functional ECO on the final layout of release 1.1, and the
-integration notes give the method. Synthesised with release 1.1's settings, the patched RTL
-has 392 cells more than release 1.1's 126,519, and 78 of them are flops. The flops are the shadow, active and
-snapshot lambdas (3 x 6), a lambda in each result context (2 x 6), the rate term of the next
-candidate (8), the minimum's J (16) and rate term (8), and the rate field of each context
-(2 x 8).
+The rate term takes 78 flops: the shadow, active and snapshot lambdas (3 x 6), a lambda in
+each result context (2 x 6), the rate term of the next candidate (8), the minimum's J (16) and
+rate term (8), and the rate field of each context (2 x 8).
 
 Main sizes and margins
 ======================

@@ -166,3 +166,37 @@ Coverage stayed at 997 of 997 lines and 441 of 441 branches in all three runs, a
 without ``rate_shadow`` in the config run. The new cases ran on the RTL only, not on the
 synthesised or final netlists. We did not measure how often a fill word for collocated
 buffer 0 meets a job start on buffer 1 in the present runs.
+
+Release 1.3
+-----------
+
+Release 1.3 has the rate term in ``rtl/`` and the AVS2 direct rounding mended in
+``dmr_colloc``, and its bench adds ``avs2_direct`` to the codecs run. ``make signoff-ci``
+passed lock, design, bench, coverage (997 of 997 lines, 441 of 441 branches) and mutants, and
+we drew again with ``--seed 2`` and ``--seed 3`` (``signoff run signoff/dmr.toml --only
+mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - survivors
+   * - default
+     - 28 of 30
+     - 18 of 20
+     - the four of release 1.1 above
+   * - seed 2
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - seed 3
+     - 29 of 30
+     - 19 of 20
+     - window0 compare, collocated read enable
+
+No survivor is new. None of the three draws put a mutant in the new rounding logic (the
+quotient register of the job's divider and the rounding constant ``qd - 1``), so the
+mutants say nothing about it. The case ``avs2_direct`` fails on the colloc unit of release
+1.2 and passes on this one.
