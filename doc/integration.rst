@@ -198,20 +198,19 @@ Scan
 
 Every flop is a scan flop, stitched by location into eight chains that run from ``scan_in[i]``
 to ``scan_out[i]``. The chains shift at 4 ns (250 MHz) in the mode ``shift``. The table gives
-the chains of release 1.2's layout, as the ECO script traced them after its edit; check-scan
-traces the handed-off netlist against the same table in *dmr interface*, section Ports. In
-releases 1.0 and 1.1, chains 0, 2 and 5 held 3,070 flops, the other five 3,071, and 24,565 in
-all. The ECO added its 78 flops in pairs, 12 to chain 0 and 66 to chain 1, so every chain
-kept its parity.
+the chains of release 1.3's layout, as the flow stitched them after global placement;
+check-scan traces the handed-off netlist against the same table in *dmr interface*, section
+Ports. Release 1.2 had other lengths, with chains 0, 2 and 5 passing the bit unchanged, so
+scan patterns must be made again for release 1.3.
 
-================================  =======  =======  ================  =====================
-item                              chain 0  chain 1  chains 2 and 5    chains 3, 4, 6 and 7
-================================  =======  =======  ================  =====================
-flops per chain                   3,082    3,137    3,070             3,071
-inversion from input to output    none     one      none              one
-================================  =======  =======  ================  =====================
+================================  ========================  ================
+item                              chains 0 to 2 and 4 to 6  chains 3 and 7
+================================  ========================  ================
+flops per chain                   3,087                     3,088
+inversion from input to output    one                       none
+================================  ========================  ================
 
-The eight chains hold 24,643 flops in all. ASAP7 scan flops have only a QN output, so each
+The eight chains hold 24,698 flops in all. ASAP7 scan flops have only a QN output, so each
 stage inverts, and check-scan found no other inversion on any chain. A chain of even length
 delivers a bit at ``scan_out[i]`` as it entered ``scan_in[i]``, one chain length later, and a
 chain of odd length delivers it inverted. The flops along a chain hold the bit alternately
@@ -320,44 +319,13 @@ database and GDS that the ECO stage of the main flow run leaves in
        pin capacitance is zero, because the tables already hold the net. The models describe
        the mode ``func`` with ``scan_enable`` at 0.
 
-Release 1.2 ECO
+Earlier layouts
 ===============
 
-Release 1.2 adds the rate term of *Aitutaki-DMR specification*, section Rate term, as a
-functional ECO on the final layout of release 1.1. Release 1.1's RTL, bench, flow and
-scripts stay as they are, so ``make`` rebuilds that database, and the one change to the
-base is the route of its own ECO rounds, which now runs in a process of its own. The change
-itself lives in ``eco/rate``, and ``make rate-eco`` applies it.
-
-- ``make rate-sources`` applies the RTL and bench patches to copies under ``build/rate``,
-  and ``make rate-synth`` synthesises the patched RTL with release 1.1's settings. That
-  netlist is sign-off's reference for equivalence.
-- The edit (``eco/rate/eco.tcl``) compares the patched netlist with the base's, proves the
-  registers that match, and carries only what differs into the base database: the new and
-  changed registers and the cones that feed them. Every start cell keeps its place. A new
-  cell is placed in free sites at the centre of the cells it connects to, and a start net
-  that feeds several new cells drives them through one buffer, so that base paths see one
-  pin.
-- New registers are scan flops. Each takes the nearest leaf net of its own branch of the
-  clock tree, and joins the scan chains in pairs between two flops of the same leaf, so
-  that no chain changes its parity.
-- New cells keep a free site on each side, and every routed net with a shape on M1 or M2
-  over a new cell loses its wires in the edit and is routed with the patch, so that the
-  held wires do not block the new pins. Clock nets keep their wires.
-- Only the patch is repaired. Setup repair runs with every start cell held and aims at
-  +25 ps on placement estimates, and a patch endpoint under the hold target at FF gets a
-  buffer in front of its pin.
-- The route (``flow/eco_route.tcl``) runs in a process with no timer or parasitics. It routes
-  the open nets with every other net held, checks tiles around every changed net with the
-  router's checker, and frees the held nets in a window around each new marker for the
-  next pass. A checker marker, which the router has already passed, has its nets routed
-  from scratch in the next pass. One that the router then draws again in the same place
-  ends the passes, is listed in the route's summary, and is left to sign-off's routing
-  check. The timing step (``eco/rate/timing.tcl``) then extracts the routed result, and a
-  repair that adds or resizes cells routes again the same way.
-- The variant then finishes as the base does, and ``signoff/dmr_rate.toml`` signs it off
-  with the same limits, the base's final database as its frozen start and the ECO's own
-  goals.
+Release 1.2 added the rate term as a functional ECO on release 1.1's layout. Its scripts,
+patches and sign-off configuration stay in ``eco/rate``, outside the build, and run at commit
+836178b, which rebuilds the database that they edit. From release 1.3 the rate term is in the
+RTL, and the flow lays out the whole design.
 
 Figures
 =======

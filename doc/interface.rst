@@ -48,23 +48,20 @@ the flow, and ``scan_out`` is tied to 0 in the RTL. ASAP7 scan flops have only a
 each flop inverts the bit that it passes on, and the flops of a chain hold it alternately
 inverted and true. A chain of n flops inverts only when n is odd. While ``scan_enable`` is high,
 a bit sampled at ``scan_in[i]`` at edge k is on ``scan_out[i]`` from edge k + n - 1 to edge
-k + n, so the output repeats the input n cycles later. In the layouts of releases 1.0 and
-1.1, chains 0, 2 and 5 hold 3,070 flops and pass the bit unchanged, and the other five hold
-3,071 and invert it. Release 1.2's ECO adds its 78 new flops in pairs, 12 to chain 0 and 66 to
-chain 1, so that no chain changes its parity. The table gives the chains of release 1.2's
-layout; check-scan traces the handed-off netlist against it.
+k + n, so the output repeats the input n cycles later. The table gives the chains of release
+1.3's layout, and check-scan traces the handed-off netlist against it.
 
 =====  ======  ============
 chain  flops   bit passed
 =====  ======  ============
-0      3,082   unchanged
-1      3,137   inverted
-2      3,070   unchanged
-3      3,071   inverted
-4      3,071   inverted
-5      3,070   unchanged
-6      3,071   inverted
-7      3,071   inverted
+0      3,087   inverted
+1      3,087   inverted
+2      3,087   inverted
+3      3,088   unchanged
+4      3,087   inverted
+5      3,087   inverted
+6      3,087   inverted
+7      3,088   unchanged
 =====  ======  ============
 
 Chain and enumeration
