@@ -10,7 +10,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 
-.PHONY: all test model-test cases cases-check bench-sources bench lint signoff-ci early signoff signoff-run own-checks picture clean
+.PHONY: all test model-test cases cases-check bench-sources bench lint signoff-ci early signoff signoff-checks signoff-run own-checks picture clean
 
 all: test
 
@@ -74,16 +74,18 @@ signoff-ci: bench-sources
 early:
 	signoff run signoff/dmr.toml --early build/flow/results/asap7/dmr/ci/3_place.odb --out build/signoff/early
 
-# The whole flow to GDS and the ECO stage's rounds build the database that is handed off.
-# Sign-off reads no view, so it runs beside the views and the own checks, with its output in
-# build/signoff-run.log. Each check runs even when an earlier one fails, and the target fails
-# if any of them did.
+# The whole flow to GDS and the ECO stage's rounds build the database that is handed off,
+# and signoff-checks signs it off. Sign-off reads no view, so it runs beside the views and the
+# own checks, with its output in build/signoff-run.log. Each check runs even when an earlier
+# one fails, and the target fails if any of them did.
 HANDOFF = SCAN_STATED=doc/interface.rst FOURSTATE_TB=$(BENCH_DIR)/tb/fourstate_tb.sv
 
 signoff:
 	$(MAKE) -f flow.mk synth floorplan place cts route final
 	$(MAKE) -f flow.mk eco
-	$(MAKE) bench-sources
+	$(MAKE) signoff-checks
+
+signoff-checks: bench-sources
 	@failed=0; mkdir -p build; \
 	echo "signoff-run: started beside the views and own checks, log build/signoff-run.log"; \
 	$(MAKE) signoff-run > build/signoff-run.log 2>&1 & run=$$!; \
