@@ -9,19 +9,16 @@ of them on the way east. Each instance has its result stream, clock, reset and s
 south edge, which faces the mode decision of its core.
 
 What the ports do is specified in *dmr interface*, and these notes refer to its sections by
-title. The macro is signed off at the requirements' targets. Release 1.2 is commit 836178b:
-the rate term as a functional ECO on release 1.1's layout (section Release 1.2 ECO). Its
-release run (run record *Release run of 836178b*) was one ``make signoff`` from a clean
-checkout. It rebuilt release 1.1's layout, signed it off again, applied the ECO, wrote the
-views of the ECO's layout, and ran the whole ``signoff`` run and all own checks on it.
+title. The macro is signed off at the requirements' targets. Release 1.3 is commit b9fb8ca:
+release 1.2's rate term with the AVS2 direct rounding of the standard, laid out by the whole
+flow. Its release run (run record *Release run of b9fb8ca*) built the layout from an empty
+build folder, wrote the views and ran the whole ``signoff`` run and all own checks on it.
 Sign-off gave ``SIGNOFF PASS``, all own checks passed, and ``signoff run --release`` on the
-same build passed as well. Release 1.1 (commit 90625d5, run record *Release run of 90625d5*)
-and release 1.0 (commit b097902, run record *Release 1.0*) were signed off the same way and
-stay buildable. The table of figures at the end gives release 1.1 and release 1.2 side by
-side; the port tables and the scan tables come from release 1.2's layout; where a section's
-figures are still release 1.0's, it says so. Pin and strap positions stand in the tables of
-their sections and the measured figures in the tables at the end, so that a later run can
-replace them row by row.
+same build passed as well. Releases 1.2 (commit 836178b), 1.1 (90625d5) and 1.0 (b097902)
+were signed off too and stay buildable. The table of figures at the end gives release 1.2
+and release 1.3 side by side, and the port, scan and clock figures come from release 1.3's
+layout. Pin and strap positions stand in the tables of their sections and the measured
+figures in the tables at the end, so that a later run can replace them row by row.
 
 Placement
 =========
@@ -125,11 +122,10 @@ Clock and port timing
 ``clk`` enters at the centre of the south edge. It runs at 943 ps in the mode ``func`` and at
 4 ns in the mode ``shift``, and all registers take the rising edge. Inside, a trunk of SLVT
 buffers carries the clock from the pin to the root of the register tree, and the SRAM clock
-pins and the clock gates hang on that tree. In release 1.1 the clock gates of one enable are
-merged and cut by place into 443 gates of at most 128 registers within 100 um, each with a
-tree of its own, and the tree stage pads each gate to the arrival of the ungated registers;
-with the six SRAM gates there are 449. The ECO stage changed no clock cell. (Release 1.0
-split the gates into 4,341 copies of at most 16 registers, with no tree below them.)
+pins and the clock gates hang on that tree. The clock gates of one enable are merged and cut
+by place into 472 gates of at most 128 registers within 100 um, each with a tree of its own,
+and the tree stage pads each gate to the arrival of the ungated registers; with the six SRAM
+gates there are 478. The ECO stage changed no clock cell.
 
 We state the insertion delay in two ways. The mean arrival at the port registers is what
 the port budgets count from. The latest arrival at any register or SRAM clock pin is the
@@ -227,9 +223,9 @@ inverted. The pattern generator takes the polarity of each flop from the netlist
 - The flow gives its paths four cycles of the functional clock, which is no looser than one
   cycle of the shift clock. Sign-off and ``dmr_shift.sdc`` time them in the mode ``shift``.
 
-Worst slack of the ``scan_enable`` paths in the mode ``shift``, on release 1.2's layout with
+Worst slack of the ``scan_enable`` paths in the mode ``shift``, on release 1.3's layout with
 sign-off's extraction of each corner (``make port-figures``, run record *Release run of
-836178b*):
+b9fb8ca*):
 
 .. list-table::
    :header-rows: 1
@@ -239,14 +235,14 @@ sign-off's extraction of each corner (``make port-figures``, run record *Release
      - SS, setup and hold (ps)
      - TT, setup and hold (ps)
      - FF, setup and hold (ps)
-   * - SE pins of the scan flops (24,643)
-     - +2,395.3, +18.0
-     - +2,676.4, +8.0
-     - +2,814.3, +6.0
-   * - SE pins of the clock gates (449)
-     - +2,492.8, +318.8
-     - +2,703.4, +242.6
-     - +2,826.3, +195.8
+   * - SE pins of the scan flops (24,698)
+     - +2,248.2, +91.1
+     - +2,589.4, +59.9
+     - +2,752.3, +39.7
+   * - SE pins of the clock gates (478)
+     - +2,456.2, +287.4
+     - +2,661.4, +216.3
+     - +2,775.2, +175.1
 
 During a shift the east outputs, ``result_valid`` and ``result_data`` carry chain contents. The
 east neighbour shifts at the same time, and mode decision must ignore the result stream until
@@ -330,9 +326,9 @@ RTL, and the flow lays out the whole design.
 Figures
 =======
 
-The first column comes from release 1.1 (commit 90625d5, run record *Release run of
-90625d5*), the second from release 1.2's layout in its release run (run record *Release run
-of 836178b*). "Sign-off" is each run's whole ``signoff`` run, and the other checks are the
+The first column comes from release 1.2 (commit 836178b, run record *Release run of
+836178b*), the second from release 1.3's layout in its release run (run record *Release run
+of b9fb8ca*). "Sign-off" is each run's whole ``signoff`` run, and the other checks are the
 project's scripts, run on the final database or on the views made from it.
 
 .. list-table::
@@ -340,48 +336,49 @@ project's scripts, run on the final database or on the views made from it.
    :widths: 28 26 26 20
 
    * - figure
-     - release 1.1
      - release 1.2
+     - release 1.3
      - check
    * - setup slack in the mode ``func``, SS
-     - +12.4 ps
      - +10.9 ps
+     - +9.3 ps
      - sign-off
    * - hold slack, both modes
-     - +1.6 ps at FF, +7.0 ps at TT, +11.6 ps at SS
      - +1.5 ps at FF, +7.1 ps at TT, +11.7 ps at SS
+     - +0.7 ps at FF, +8.6 ps at TT, +17.3 ps at SS
      - sign-off
    * - mean clock arrival at the port registers
-     - 280.3 ps at SS, 222.6 ps at TT, 191.9 ps at FF
      - 280.6 ps at SS, 222.9 ps at TT, 192.1 ps at FF
+     - 282.9 ps at SS, 223.7 ps at TT, 191.8 ps at FF
      - sign-off
    * - largest distance of a port register clock from the mean
-     - 33.1 ps (limit 47.15 ps)
      - 26.3 ps at SS in ``func`` (limit 47.15 ps); 32.8 ps in ``shift``, where every
+       register counts (limit 200 ps)
+     - 27.3 ps at SS in ``func`` (limit 47.15 ps); 28.7 ps in ``shift``, where every
        register counts (limit 200 ps)
      - sign-off
    * - latest clock arrival (insertion delay)
-     - 336.3 ps at SS, 233.0 ps at FF (limit 350 ps)
      - 336.3 ps at SS, 268.6 ps at TT, 233.1 ps at FF (limit 350 ps)
+     - 331.9 ps at SS, 262.9 ps at TT, 227.7 ps at FF (limit 350 ps)
      - check-clock, with the flow's SPEF
    * - clock skew over all register and SRAM clock pins
-     - 66.9 ps at SS, 50.2 ps at FF (limit 80 ps)
      - 67.4 ps at SS, 55.4 ps at TT, 50.1 ps at FF (limit 80 ps)
+     - 60.8 ps at SS, 47.0 ps at TT, 42.6 ps at FF (limit 80 ps)
      - check-clock, with the flow's SPEF
    * - clock slew at the register clock pins, TT
      - 44.1 ps (limit 60 ps)
-     - 44.1 ps (limit 60 ps)
+     - 48.9 ps (limit 60 ps)
      - sign-off
    * - abutted pair, 176 chained paths
-     - setup slack +396.6 ps at SS, hold slack +82.7 ps at FF
      - setup slack +394.1 ps at SS, hold slack +82.7 ps at FF
+     - setup slack +372.3 ps at SS, hold slack +95.0 ps at FF
      - check-pair
    * - models against the macro's timing, 870 port figures a corner
      - within 0.2 ps at SS, TT and FF (limit 10 ps)
      - within 0.2 ps at SS, TT and FF (limit 10 ps)
      - check-views
    * - west and east pin pairs
-     - 176 matched, no fault, on the final database
+     - 176 matched, no fault, on the final database and on the LEF abstract
      - 176 matched, no fault, on the final database and on the LEF abstract
      - check-pins
    * - abstract over M1 to M4
@@ -389,25 +386,25 @@ project's scripts, run on the final database or on the views made from it.
      - passed
      - check_abstract
    * - scan chains
-     - 8 chains traced, no flop off a chain; shift simulation passed
      - 8 chains traced to the stated lengths and parities, no flop off a chain; shift
        simulation passed
+     - the same, with the lengths of release 1.3
      - check-scan
    * - four-state reset and X check
-     - passed
      - passed when run by hand on the release run's build with the four-state bench
+     - passed (1,407 cycles, no unknown control output)
      - check-fourstate
    * - static IR drop (estimate)
      - 0.45% (3.12 mV), limit 3%
-     - 0.45% (3.12 mV), limit 3%
+     - 0.49% (3.42 mV) on VDD, 0.47% (3.26 mV) on VSS, limit 3%
      - sign-off
    * - power on the workload run, TT, 943 ps (estimate)
-     - 71.36 mW, of it 19.88 mW in the SRAMs and 12.08 mW in the clock
      - 71.51 mW, of it 19.88 mW in the SRAMs and 12.11 mW in the clock
+     - 71.33 mW, of it 19.92 mW in the SRAMs and 11.83 mW in the clock
      - sign-off
    * - ``clk`` pin capacitance of the models
-     - not read
      - 10.51 fF at SS, 10.70 fF at TT, 11.00 fF at FF
+     - 10.57 fF at SS, 10.76 fF at TT, 11.06 fF at FF
      - ``make port-figures``
    * - routing, DRC, LVS
      - clean, with DRC on the 103 of 512 windows that sign-off samples and LVS on metal and
@@ -415,13 +412,13 @@ project's scripts, run on the final database or on the views made from it.
      - the same
      - sign-off
 
-Release 1.2's clock check at TT, the pin check on its abstract, the port tables and the
-``clk`` capacitance were run on the build of the release run of 836178b after its
-``make signoff`` had ended (``make check-clock CLOCK_CORNERS=TT``, ``make check-pins`` with
-the abstract, ``make port-figures``). Both modes give the same clock figures.
+Release 1.3's clock check at TT, the pin check on its abstract, the port tables and the
+``clk`` capacitance were run on the build of the release run of b9fb8ca after its sign-off
+(``make check-clock CLOCK_CORNERS=TT``, ``make check-pins`` with the abstract, ``make
+port-figures``). Both modes give the same clock figures.
 
-Worst port slack in the mode ``func``, by port group, on release 1.2's layout with sign-off's
-extraction of each corner (``make port-figures``, run record *Release run of 836178b*):
+Worst port slack in the mode ``func``, by port group, on release 1.3's layout with sign-off's
+extraction of each corner (``make port-figures``, run record *Release run of b9fb8ca*):
 
 .. list-table::
    :header-rows: 1
@@ -431,35 +428,36 @@ extraction of each corner (``make port-figures``, run record *Release run of 836
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``west_*``
-     - 294.8
-     - 1.5
+     - 269.7
+     - 2.2
    * - ``east_*``
-     - 291.9
-     - 46.8
+     - 290.3
+     - 61.5
    * - ``result_ready``
-     - 70.7
-     - 24.6
+     - 87.7
+     - 25.7
    * - ``rst``
-     - 347.8
-     - 7.1
+     - 321.7
+     - 16.2
    * - ``scan_in``
-     - 237.5
-     - 5.4
+     - 246.2
+     - 8.9
    * - ``result_valid``, ``result_data``
-     - 283.2
-     - 45.6
+     - 290.6
+     - 44.7
    * - ``scan_out``
-     - 169.5
-     - 77.4
+     - 170.1
+     - 79.3
 
 Setup is worst at SS and hold at FF for every group. The mode ``shift`` gives the same hold
-slack on these ports. The worst hold of the macro, +1.5 ps at FF, is the path from
-``west_fill_data[42]`` into its pass-through register, against the budget of section Port
+slack on these ports. The worst port hold, +2.2 ps at FF, is the path from
+``west_fill_data[64]`` into its pass-through register, against the budget of section Port
 budgets; the chained paths of an abutted pair are timed by the pair check (table of figures).
+The worst hold of the macro, +0.7 ps at FF, is internal, between bank registers of lane 1.
 
-Port arcs of the models of release 1.2's layout, from the ``clk`` pin, at 3 fF on the east
+Port arcs of the models of release 1.3's layout, from the ``clk`` pin, at 3 fF on the east
 outputs and 10 fF on the south outputs (``make port-figures``, run record *Release run of
-836178b*). Each value is the worst of its group: the largest setup and hold constraint of the
+b9fb8ca*). Each value is the worst of its group: the largest setup and hold constraint of the
 inputs, and the latest late and the earliest early clock-to-output delay of the outputs.
 
 .. list-table::
@@ -471,39 +469,39 @@ inputs, and the latest late and the earliest early clock-to-output delay of the 
      - TT (ps)
      - FF (ps)
    * - ``west_*``, setup and hold
-     - -29.6, 228.0
-     - -44.9, 181.9
-     - -53.1, 158.9
+     - -15.7, 227.4
+     - -40.8, 181.3
+     - -52.8, 159.2
    * - ``rst``, ``result_ready``, setup and hold
-     - 82.6, 216.9
-     - 46.4, 175.6
-     - 28.0, 154.3
+     - 57.9, 193.7
+     - 18.7, 163.3
+     - -3.8, 144.4
    * - ``scan_in``, setup and hold
-     - -77.7, 219.3
-     - -62.3, 175.5
-     - -57.3, 155.4
+     - -90.1, 218.5
+     - -76.8, 171.1
+     - -72.0, 151.8
    * - ``east_*``, latest and earliest output
-     - 555.0, 381.8
-     - 410.6, 292.5
-     - 329.6, 242.0
+     - 560.0, 405.6
+     - 415.2, 311.7
+     - 336.5, 257.3
    * - ``result_valid``, ``result_data``, latest and earliest output
-     - 472.8, 376.0
-     - 354.1, 289.2
-     - 288.3, 240.7
+     - 469.4, 370.8
+     - 351.1, 287.2
+     - 285.2, 239.5
    * - ``scan_out``, latest and earliest output
-     - 581.1, 434.6
-     - 453.1, 332.7
-     - 382.4, 274.2
+     - 583.9, 441.0
+     - 455.8, 336.2
+     - 383.6, 276.0
 
-The ``clk`` pin of the models has 10.51 fF at SS, 10.70 fF at TT and 11.00 fF at FF.
+The ``clk`` pin of the models has 10.57 fF at SS, 10.76 fF at TT and 11.06 fF at FF.
 ``scan_enable`` has no arc in the models.
 
 Open items
 ==========
 
-Sign-off of release 1.2's layout in its release run leaves no check open, and all own checks
-passed, so nothing is open at sign-off; the same holds for release 1.1. One margin is thin,
-and the table gives it with its effect on the chip.
+Sign-off of release 1.3's layout in its release run leaves no check open, and all own checks
+passed, so nothing is open at sign-off. One margin is thin, and the table gives it with its
+effect on the chip.
 
 .. list-table::
    :header-rows: 1
@@ -514,17 +512,12 @@ and the table gives it with its effect on the chip.
      - limit
      - effect on the chip
    * - hold at FF
-     - release 1.1: +1.6 ps (sign-off), after two hold buffers of the ECO stage on links
-       between bank registers of the lanes. Release 1.2: +1.5 ps, from
-       ``west_fill_data[42]`` into its pass-through register against the west hold budget
+     - +0.7 ps (sign-off), between bank registers of lane 1, after one hold buffer of the ECO
+       stage on an SRAM address pin; the worst port is ``west_fill_data[64]`` at +2.2 ps
+       against the west hold budget
      - 0 ps
-     - In release 1.1 the paths are internal, so the port arcs stand. In release 1.2 the
-       worst is a west input against its budget; within a row the chained paths hold by
-       +82.7 ps (pair check). The macro has little hold margin at FF of its own.
-
-Release 1.0's thin margins are gone in release 1.1: the worst slew at FF is 28.2 ps under the
-limit (release 1.0: 0.5 ps), and the clock skew at SS is 66.9 ps with no clock swap by the ECO
-stage (release 1.0: 77.1 ps after two).
+     - The worst path is internal, so the port arcs stand. Within a row the chained paths hold
+       by +95.0 ps (pair check). The macro has little hold margin at FF of its own.
 
 Not measured
 ------------

@@ -446,3 +446,15 @@ WNS and TNS are setup at SS, with ideal clocks before the tree and propagated af
      - 0 (router), 0 (sign-off)
      - 20,018
      - *Release run of 836178b*
+   * - release run of release 1.3 (flow and ECO stage from d38c8dd, then ``make
+       signoff-checks`` of b9fb8ca on the same build; variant ``eco``)
+     - b9fb8ca
+     - SIGNOFF PASS on ``dmr`` (28 checks; ``--release`` 29), every own check passed, 3 h 56 min;
+       power 71.33 mW
+     - +9.3
+     - 0.00
+     - +0.7 at FF
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 19,952
+     - *Release run of b9fb8ca*

@@ -3,18 +3,18 @@ dmr,bench_block_cycles,400
 dmr,bench_direct_cycles,64
 dmr,bench_pass_cycles,1
 dmr,bench_result_cycles,449
-dmr,cell_area_um2,19943.7
+dmr,cell_area_um2,19951.9
 dmr,core_area_um2,48372.4
 dmr,die_area_um2,49386
 dmr,excepted_endpoints,0
 dmr,exceptions,1
-dmr,hold_slack_ns,0.001615
+dmr,hold_slack_ns,0.00073
 dmr,period_ns,0.943
-dmr,power_mw,71.3551
-dmr,setup_slack_ns,0.011992
-dmr,synth_cells,126513
-dmr,timed_endpoints,126070
-dmr,wire_length_um,853858
+dmr,power_mw,71.3259
+dmr,setup_slack_ns,0.009266
+dmr,synth_cells,127051
+dmr,timed_endpoints,126822
+dmr,wire_length_um,868673
 dmr_rate,bench_block_cycles,400
 dmr_rate,bench_direct_cycles,64
 dmr_rate,bench_pass_cycles,1
