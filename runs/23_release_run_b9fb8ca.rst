@@ -33,7 +33,7 @@ The run
 
 A fresh clone of commit d38c8dd, with ``build/`` linked to an empty folder, ran the first two
 steps of ``make signoff`` (``make -f flow.mk synth floorplan place cts route final`` and
-``make -f flow.mk eco``) from 18:49:11, in the seventh minute of a session, to 22:12:32, every
+``make -f flow.mk eco``) from 18:49:11, seven minutes into a session, to 22:12:32, every
 ORFS step on 8 threads, on a machine of 15 cores and 48.3 GB with no swap. The clone was then
 fast-forwarded to commit b9fb8ca, which changes no RTL, constraint or flow script against
 d38c8dd (``git diff --stat d38c8dd b9fb8ca -- rtl flow constraints flow.mk`` is empty), and

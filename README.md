@@ -24,8 +24,8 @@ workload at TT of 71.33 mW.** Release 1.3 scales AVS2 direct vectors with the ro
 the standard's B-picture direct mode, (qd x (1 + |m| x |distance|) - 1) >> 14 (*dmr
 interface*, Per-block arithmetic, step 4), where release 1.2 rounded with 8192. It keeps
 release 1.2's rate term, which is now in the RTL, and the flow lays out the whole design
-again. Its release run (run record *Release run of b9fb8ca*) started in the seventh minute of
-a session from a fresh clone of commit d38c8dd, whose RTL, constraints and flow scripts are
+again. Its release run (run record *Release run of b9fb8ca*) started seven minutes into
+a session, from a fresh clone of commit d38c8dd, whose RTL, constraints and flow scripts are
 those of b9fb8ca, with an empty build folder on a machine of 48 GB with no swap: the flow to
 GDS and the ECO stage's rounds (`make signoff`'s first two steps), then `make signoff-checks`
 of b9fb8ca on that build, which wrote the views and ran `signoff run signoff/dmr.toml --record`
